@@ -1,0 +1,141 @@
+..
+   ===========================================================================
+   design_review.rst : review findings and their cover
+   ===========================================================================
+
+####################
+Design review
+####################
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each finding below gives the failing case,
+its severity, the fix now in the specification, and the test or run that covers
+it. A cover marked "planned" does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - With no ``lclkN`` registers at the top, port budgets counted from the
+       ideal pin edge put the lane's insertion (about 300 ps) inside the 418 ps
+       LLR budget, which then missed by about 320 ps.
+     - Every top port is registered at the top. The lane is single-clock, and
+       every crossing and synchronizer is at the top.
+     - top sign-off timing in ``func`` at SS and FF on ``smp*`` and ``llr*``;
+       flat timing script (planned)
+   * - R2
+     - serious
+     - A ``cclk`` core spread over the die puts the west banks about 400 um from
+       the east clock pin, about 320 ps of insertion, and a late ``wclk`` offset
+       then breaks the 350 ps cap.
+     - The core is compact in the east of the strip. The histogram path takes
+       an early offset on ``rclk`` and the read-address registers.
+     - top floorplan (``check_floorplan``); insertion and offset script after
+       the tree (planned)
+   * - R3
+     - moderate
+     - An offset on one add-compare-select group (about 17% of the lane's
+       flops) moves the lane's mean arrival by about 20 ps.
+     - The offset is split as +X/2 and -X/2 between the two groups.
+     - lane sign-off check ``clocks``; offset script (planned)
+   * - R4
+     - moderate
+     - Storage of about 15,000 flops plus hold multiplexers puts the lane at
+       41,000 to 50,000 cells against 26,000.
+     - Buffer rows are written through clock gates. D is set within 8 to 12
+       from the first synthesis.
+     - first-synthesis run record
+   * - R5
+     - serious
+     - A bridge held in reset cannot answer ERROR, so a pending write ended OKAY
+       and was lost, and a lane in reset hung the bus and the fitting engine.
+     - AHB response logic is reset by ``hrst_n`` alone. An access whose route is
+       in reset gets ERROR. Interface resets clear only handshake flops. An
+       aborted transfer returns an error status and the fit skips the lane.
+     - bench runs ``reset_lane``, ``reset_core``, ``reset_host``
+   * - R6
+     - serious
+     - After a core reset, epoch 0 counted on top of the banks' power-up
+       contents, and the lock could read delay-line words never written.
+     - Both halves of every bank are cleared before counting. The lock uses only
+       taps written since the reset.
+     - gate-level runs from random and all-ones starts; four-state reset
+       simulation (planned); bench run ``calibration``
+   * - R7
+     - serious
+     - Hold ends only after N failed windows, all counted at the wrong offset,
+       so one slip added hundreds of false errors to each bank.
+     - Any failed window in HOLD, a return to HUNT or a reset marks the lane's
+       epoch invalid, and the lane keeps its maps.
+     - bench run ``slip``
+   * - R8
+     - serious
+     - log2(a) - log2(e) is undefined for an error-free bin and for an idle lane.
+     - The bin LLR is L(A + 1) - L(E + 1), clamped. Bins and lanes below their
+       minimum counts are left out.
+     - model cases ``fit_*``; bench run ``calibration``
+   * - R9
+     - moderate
+     - With only ``scan_en`` on a gate's SE pin, a synchronous reset does not
+       reach registers behind a closed gate.
+     - Every gate's enable is ORed with its domain's reset.
+     - gate-level runs from random starts; four-state reset simulation (planned)
+   * - R10
+     - moderate
+     - Maps and bins keyed by the previous symbol disagree with the 16-bit tap,
+       which carries only the decided symbol.
+     - Maps, taps and bins are keyed by the decided level.
+     - bench run ``calibration`` (counts checked for every level)
+   * - S1
+     - serious
+     - A reset asserted asynchronously into a running domain reaches the request
+       flop and its edge detector on different edges, so a toggle handshake
+       repeats a map swap.
+     - Reset assertion is retimed in every domain, and each interface receives
+       the other domain's reset through its own synchronizer. The configuration
+       channel uses a four-phase handshake, which a reset can lower but never
+       raise.
+     - bench run ``reset_sweep``
+   * - S2
+     - serious
+     - A lane reset between two configuration writes of a fit leaves the lane
+       with default maps for some states and fitted maps for others.
+     - A reset of the lane at any time from the start of its fit until its swap
+       is acknowledged aborts that lane's fit.
+     - bench run ``reset_lane`` (planned case)
+   * - S3
+     - serious
+     - A slip late in an epoch fails only a window in the next epoch, so the
+       retired epoch's false errors are fitted.
+     - Validation of the retired epoch runs until the second window that ends
+       after the boundary.
+     - bench run ``slip``
+   * - S4
+     - serious
+     - A host access to a lane register while ``cclk`` is in reset is lost on its
+       way, and the bus hangs.
+     - ERROR when any domain on the access's route is in reset, or enters reset
+       before completion.
+     - bench run ``reset_core``
+   * - S5
+     - moderate
+     - The top's IR-drop analysis counts the SRAMs but no current for the four
+       lanes.
+     - The top's power analysis counts each lane at its own routed power.
+     - top sign-off ``ir`` (planned, first full pass)
+   * - S6
+     - serious
+     - Level numbers, Gray bits and LLR sign were undefined between the detector
+       and the FEC.
+     - Section 2 of the specification fixes them.
+     - model self-test; bench runs ``workload`` and ``calibration``
