@@ -26,7 +26,8 @@ every register on a top-level port, the core on ``cclk`` with all twelve SRAM
 macros, and the AHB-Lite slave on ``hclk``.
 
 The reliability window depth D is the parameter ``WINDOW_DEPTH`` of ``sova_lane``.
-It is set to 10 and may lie between 8 and 12.
+It may lie between 8 and 12 and is set to 8, the value that brings the lane
+nearest its planned size (section 9).
 
 2 Symbols and number formats
 ============================
@@ -94,7 +95,7 @@ with ``llr_valid`` low. Symbols with n < 0 are erased as well.
 The lane therefore has a constant latency. The LLRs of the symbols that enter
 the lane in cycle c leave it in cycle c + L\ :sub:`lane`, with
 
-    L\ :sub:`lane` = 2D + 132 cycles (152 at D = 10),
+    L\ :sub:`lane` = 2D + 132 cycles (148 at D = 8),
 
 and ``llr_valid`` in that cycle equals ``smp_valid`` in cycle c.
 
@@ -218,8 +219,8 @@ held until the next read. The register map is in the interface description.
 
 Each lane N has an interface on ``lclkN``. The sample pins are registered once
 before the lane, and the lane's LLR outputs are registered once before the pins,
-so the pin-to-pin LLR latency is L\ :sub:`lane` + 2 = 2D + 134 lane cycles (154
-at D = 10, 158 at D = 12) against the specification's limit of 190. The interface
+so the pin-to-pin LLR latency is L\ :sub:`lane` + 2 = 2D + 134 lane cycles (150
+at D = 8, 158 at D = 12) against the specification's limit of 190. The interface
 also holds the write side of the tap FIFO, the lane side of the configuration
 channel and the lane's reset synchronizer.
 

@@ -130,9 +130,9 @@ def swap_events():
     events = target_events(SPAN_LOW, 0)
     for k, word in enumerate(swap_maps()):
         events.append((40 + k, lane.ADDR_SHADOW + k, word))
-    events.append((1000, lane.ADDR_CTRL, 1))
-    events.append((1002, lane.ADDR_CTRL, 1))
-    events.append((1003, lane.ADDR_SHADOW + 9, lane.map_word(30, -6)))
+    events.append((990, lane.ADDR_CTRL, 1))
+    events.append((992, lane.ADDR_CTRL, 1))
+    events.append((993, lane.ADDR_SHADOW + 9, lane.map_word(30, -6)))
     return events
 
 
@@ -150,7 +150,7 @@ def lane_scenarios():
         scenario("spanhigh", 110, 2000, 4.0, targets=SPAN_HIGH,
                  events=target_events(SPAN_HIGH, 0), first_valid=20, zero_runs=0.05),
         scenario("clean", 106, 1000, 0.0),
-        scenario("depth8", 107, 1500, 2.5, depth=8),
+        scenario("depth10", 107, 1500, 2.5, depth=10),
         scenario("depth12", 108, 1500, 2.5, depth=12),
     ]
 

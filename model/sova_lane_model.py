@@ -2,7 +2,7 @@
 # sova_lane_model.py : bit-accurate model of sova_lane
 # =============================================================================
 
-DEFAULT_DEPTH = 10
+DEFAULT_DEPTH = 8
 HEAD = 6
 PAYLOAD = 66
 BLOCK_CYCLES = PAYLOAD // 3

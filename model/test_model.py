@@ -108,7 +108,7 @@ def test_tap_rotation():
 
 
 def test_swap_timing():
-    latency = lane.lane_latency()
+    latency = lane.lane_latency(10)
     for request, copy in ((1000, 1010), (1006, 1010), (1007, 1032), (0, latency)):
         events = [(request, lane.ADDR_CTRL, 1), (request + 2, lane.ADDR_CTRL, 1)]
         _, _, swaps = lane.register_timeline(events, 1100, 10)

@@ -1,0 +1,151 @@
+{
+  "top": "sova_top",
+  "files": [
+    "rtl/common/sova_clock_gate.sv",
+    "rtl/common/sova_ram_bank.sv",
+    "rtl/common/sova_ram_delay.sv",
+    "rtl/common/sova_reset_sync.sv",
+    "rtl/common/sova_sync.sv",
+    "rtl/lane/sova_lane.sv",
+    "rtl/lane/sova_lane_collector.sv",
+    "rtl/lane/sova_lane_config.sv",
+    "rtl/lane/sova_lane_distributor.sv",
+    "rtl/lane/sova_lane_map.sv",
+    "rtl/lane/sova_lane_map_unit.sv",
+    "rtl/lane/sova_lane_slice.sv",
+    "rtl/lane/sova_lane_tap.sv",
+    "rtl/top/sova_ahb_slave.sv",
+    "rtl/top/sova_cfg_arbiter.sv",
+    "rtl/top/sova_cfg_channel.sv",
+    "rtl/top/sova_core.sv",
+    "rtl/top/sova_core_regs.sv",
+    "rtl/top/sova_delay_line.sv",
+    "rtl/top/sova_epoch.sv",
+    "rtl/top/sova_fit.sv",
+    "rtl/top/sova_hist_bank.sv",
+    "rtl/top/sova_host_bridge.sv",
+    "rtl/top/sova_lane_if.sv",
+    "rtl/top/sova_lock.sv",
+    "rtl/top/sova_tap_fifo.sv",
+    "rtl/top/sova_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "lclk0",
+      "period_ns": 0.8886,
+      "target_ns": 0.8886
+    },
+    {
+      "port": "lclk1",
+      "period_ns": 0.8886,
+      "target_ns": 0.8886
+    },
+    {
+      "port": "lclk2",
+      "period_ns": 0.8886,
+      "target_ns": 0.8886
+    },
+    {
+      "port": "lclk3",
+      "period_ns": 0.8886,
+      "target_ns": 0.8886
+    },
+    {
+      "port": "cclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "crst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lrst0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lrst1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lrst2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lrst3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sova_tb",
+    "files": [
+      "tb/sova_tb_pkg.sv",
+      "tb/sova_tb_ahb.sv",
+      "tb/sova_tb_lane.sv",
+      "tb/sova_tb_fec.sv",
+      "tb/sova_tb_traffic.sv",
+      "tb/sova_tb_registers.sv",
+      "tb/sova_tb_calibration.sv",
+      "tb/sova_tb_resets.sv",
+      "tb/sova_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=config",
+      "+test=calibration",
+      "+test=slip",
+      "+test=reset_lane",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=reset_sweep",
+      "+test=ahb",
+      "+test=counters"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sova_lane_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "sova_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/sova_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "llr_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
