@@ -125,18 +125,19 @@ offset  name              access  fields                                     res
 0x020   FIT_MIN_BIN       RW      31:0 least count of a bin                  16
 0x024   FIT_MIN_LANE      RW      31:0 least count of a lane                 1024
 0x028   IRQ_STATUS        W1C     0 FIT_DONE                                 0
-0x040   LOCK_STATUS0..3   RO      0 HOLD, 1 EPOCH_VALID, 15:4 lag,           0
+0x040   LOCK_STATUS0..3   RO      0 HOLD, 1 EPOCH_VALID, 15:4 lag,           0x2
         (+4N)                     31:16 matches in the last window
 0x050   FIT_STATUS0..3    RO      2:0 last result, 15:8 fits done            0
-        (+4N)
-0x060   TAP_STATUS0..3    W1C     0 FIFO overflow                            0
         (+4N)
 ======  ================  ======  =========================================  ===========
 
 COUNT_EN enables counting and epochs. FIT_EN lets the fitting engine run at the
 end of each epoch. The last fit result of a lane is 0 (none yet), 1 (fitted and
 swapped), 2 (skipped, epoch invalid), 3 (skipped, below ``FIT_MIN_LANE``) or 4
-(aborted by a reset or a channel error). EPOCH_WORDS must be at least 4 W + 512.
+(aborted by a reset or a channel error). The fits-done count counts results of
+1. EPOCH_VALID reads 1 after a reset, since a new epoch is valid until an event
+of spec section 4.6 marks it. EPOCH_WORDS must be at least 4 W + 512, and an
+epoch shorter than the fit and clear of the previous one is lengthened.
 
 5 Lane registers
 ================

@@ -230,8 +230,7 @@ channel and the lane's reset synchronizer.
 Each lane's taps cross from ``lclkN`` to ``cclk`` through an asynchronous FIFO of
 eight 16-bit entries with Gray-coded pointers and two-flop synchronizers. A tap
 arrives at most every second lane cycle and is read at up to one per core cycle,
-so the FIFO never fills in operation. If it were full, the tap would be dropped
-and a sticky overflow flag set.
+so the FIFO never fills in operation. A tap that meets a full FIFO is dropped.
 
 4.3 Delay line
 --------------
@@ -306,7 +305,10 @@ the banks are being cleared are compared but not counted.
 
 An epoch is ``EPOCH_WORDS`` corrected words. At the end of an epoch the halves
 swap: counting moves to the other half, and the half just filled is retired for
-the fitting engine.
+the fitting engine. The halves swap only once the previous retired half has
+been fitted and cleared. A fit of four lanes takes about 8,600 cycles, most of
+them in the 33 channel writes per lane, so a boundary reached earlier waits for
+the next word after the clear and that epoch is longer.
 
 A lane's epoch is valid unless one of these events occurs for that lane between
 the start of the epoch and the end of its validation period: a failed window in
