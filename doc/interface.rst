@@ -79,7 +79,7 @@ port               dir   width  edge    meaning
 ``cfg_write``      in    1      north   1 = write
 ``cfg_addr``       in    8      north   register word address
 ``cfg_wdata``      in    32     north   write data
-``cfg_rdata``      out   32     north   read data, the cycle after a read
+``cfg_rdata``      out   32     north   read data, two cycles after a read
 =================  ====  =====  ======  ===========================================
 
 3 Address map

@@ -207,9 +207,10 @@ position that rotates through the cycle.
 ------------------------
 
 Registers of the lane are read and written over a synchronous register port. A
-request is one cycle with ``cfg_valid`` high. A write takes effect in the next
-cycle. Read data appears on ``cfg_rdata`` in the cycle after the request and is
-held until the next read. The register map is in the interface description.
+request is one cycle with ``cfg_valid`` high. The lane registers the request,
+so a write takes effect two cycles after the request cycle, and read data
+appears on ``cfg_rdata`` in the second cycle after the request and is held until
+the next read. The register map is in the interface description.
 
 4 Top
 =====
@@ -461,6 +462,13 @@ into ``hclk``, which takes three ``hclk`` cycles (two synchronizer flops and the
 retiming register), so the host sees every reset before it ends. Each lane's own
 reset pipeline clears in 8 lane cycles, and each interface reset crosses in three
 cycles of the receiving clock.
+
+A reset ends in its own domain three rising edges of the domain's clock after
+the pin is first sampled high, when the retiming register releases. Until then
+the domain's logic is in reset. The AHB slave's reset ends so on ``hclk``, and a
+master on the same reset issues its first transfer no earlier. A host access to
+a domain that has just left reset may still be answered with ERROR for the
+three ``hclk`` cycles that HOST_STATUS takes to show the release.
 
 When ``lrstN_n`` is first sampled high at rising edge E of ``lclkN``, the sample on
 ``smpN_data`` at edge E + 6 is the first that the lane accepts, as symbols 0 to 2

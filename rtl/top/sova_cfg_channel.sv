@@ -42,6 +42,7 @@ module sova_cfg_channel #(
   // lane side
   logic        req_sync;
   logic        ack;
+  logic        read_wait;
   logic        capture;
   logic        settled;
   logic [31:0] lane_rdata;
@@ -129,11 +130,13 @@ module sova_cfg_channel #(
   always_ff @(posedge lane_clk) begin
     if (!lane_if_rst_n) begin
       cfg_valid <= 1'b0;
+      read_wait <= 1'b0;
       capture   <= 1'b0;
       ack       <= 1'b0;
     end else begin
-      cfg_valid <= req_sync && settled && !ack && !cfg_valid && !capture;
-      capture   <= cfg_valid;
+      cfg_valid <= req_sync && settled && !ack && !cfg_valid && !read_wait && !capture;
+      read_wait <= cfg_valid;
+      capture   <= read_wait;
 
       if (capture) begin
         ack <= 1'b1;
@@ -145,7 +148,7 @@ module sova_cfg_channel #(
 
   // request fields, held on the core side while req is high
   always_ff @(posedge lane_clk) begin
-    if (req_sync && !ack && !cfg_valid && !capture) begin
+    if (req_sync && !ack && !cfg_valid && !read_wait && !capture) begin
       cfg_write <= hold_write;
       cfg_addr  <= hold_addr;
       cfg_wdata <= hold_wdata;

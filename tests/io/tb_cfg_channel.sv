@@ -31,6 +31,8 @@ module tb_cfg_channel;
   logic [7:0]  cfg_addr;
   logic [31:0] cfg_wdata;
   logic [31:0] cfg_rdata;
+  logic        read_pending;
+  logic [7:0]  read_addr;
 
   always #(lane_half) lane_clk = !lane_clk;
   always #(core_half) core_clk = !core_clk;
@@ -89,8 +91,10 @@ module tb_cfg_channel;
     end else if (cfg_valid && cfg_write) begin
       regs[cfg_addr] <= cfg_wdata;
     end
-    if (cfg_valid && !cfg_write) begin
-      cfg_rdata <= regs[cfg_addr];
+    read_pending <= cfg_valid && !cfg_write;
+    read_addr <= cfg_addr;
+    if (read_pending) begin
+      cfg_rdata <= regs[read_addr];
     end
     if (cfg_valid) begin
       requests++;

@@ -90,7 +90,10 @@ module sova_lane (
     end
   end
 
-  // register port
+  // register port, request registered as in the lane
+  logic       read_pending;
+  logic [7:0] read_addr;
+
   always_ff @(posedge lclk) begin
     if (!core_rst_n) begin
       for (int i = 0; i < 256; i++) begin
@@ -99,8 +102,10 @@ module sova_lane (
     end else if (cfg_valid && cfg_write) begin
       regs[cfg_addr] <= cfg_wdata;
     end
-    if (cfg_valid && !cfg_write) begin
-      cfg_rdata <= regs[cfg_addr];
+    read_pending <= cfg_valid && !cfg_write;
+    read_addr <= cfg_addr;
+    if (read_pending) begin
+      cfg_rdata <= regs[read_addr];
     end
     if (cfg_valid) begin
       cfg_requests <= cfg_requests + 1;
