@@ -491,3 +491,504 @@ Both have a typical Liberty view only, so sign-off derates them by 10% and
 figures that rest on them are estimates. Every input has a 50 ps hold requirement.
 A bank's ``wmask_in`` is tied high. The testbench has its own model of each macro,
 since the platform's models have other ports or OR written data into the array.
+
+9 Size
+======
+
+9.1 First synthesis
+-------------------
+
+The lane was synthesized at each window depth D tried before D was fixed. The
+table below gives the first count at each depth. The unit-level count is a
+generic Yosys synthesis of the lane RTL, flattened and not mapped to cells. The
+flow count is the flow's own synthesis into ASAP7 cells with inferred clock
+gates (run ``lane-synth``).
+
+=====  =====================  ======================
+D      unit-level count       flow synthesis
+=====  =====================  ======================
+8      64,681 generic cells   81,657 cells
+10     70,205 generic cells   87,299 cells
+12     74,093 generic cells   not run
+=====  =====================  ======================
+
+Every step of D adds cells, so the smallest depth allowed is the one nearest the
+planned 26,000 cells, and D is set to 8. Even at D = 8 the lane is 3.1 times the
+planned count.
+
+9.2 Units
+---------
+
+The table below gives the count of each unit of the lane at D = 8, from the
+synthesis statistics of run ``lane-synth``. The flops are counted in the same
+run's netlist. Each slice's count includes its clock gate.
+
+==================  ==================  ========  ==========  ========
+unit                instance            cells     area um2    flops
+==================  ==================  ========  ==========  ========
+distributor         ``u_distributor``   12,486    1,904.9     3,462
+slices (four)       ``g_slice[*]``      40,441    5,079.2     5,752
+collector           ``u_collector``     17,626    2,708.8     5,354
+LLR map             ``u_map``           6,175     645.7       292
+configuration       ``u_config``        4,725     644.9       1,175
+tap                 ``u_tap``           197       30.4        62
+lane level          ``sova_lane``       7         0.7         1
+total                                   81,657    11,014.5    16,098
+==================  ==================  ========  ==========  ========
+
+The four slices count 10,096, 10,108, 10,108 and 10,129 cells. Flops take
+4,694.2 um2, 42.6% of the area. The lane has 577 clock gates, the four
+instanced for the slices and 573 inferred for registers that share an enable.
+
+9.3 Storage
+-----------
+
+Storage sets the size of the lane. The table below breaks its flops down by the
+structures of the RTL at D = 8.
+
+=============================  ==============================================  =======
+store                          structure                                       flops
+=============================  ==============================================  =======
+distributor sample buffers     8 buffers of 22 rows, each row 3 x 6 bits and   3,344
+                               a present bit
+register exchange              8 threads, each 4 states x (D - 1) entries x    3,584
+                               16 bits
+collector                      4 regions of 27 rows, each row 3 x 16 bits and  5,292
+                               a present bit
+map parameters                 shadow and active sets of 32 x 16 bits          1,024
+targets                        16 x 6 bits                                     96
+pipelines, metrics, control                                                    2,758
+total                                                                          16,098
+=============================  ==============================================  =======
+
+Entry D of the register exchange is built for the best state only, straight
+into the slice's output register, so D - 1 entries are stored. The register
+exchange is the only store that grows with D, by 512 flops per step of D. The
+buffer depths are derived in section 10.2.
+
+9.4 Planned size
+----------------
+
+The lane was planned at about 26,000 cells, and the design review expected
+41,000 to 50,000 (Design review, section 1, finding R4). At D = 8 the lane has
+81,657 cells and 11,014.5 um2 after synthesis, or 12,188.1 um2 with every flop
+counted as its scan twin (floorplan of run ``lane-place``). The planned size of
+the lane is corrected to about 82,000 cells and 12,200 um2 of cell area with
+scan flops. The lane's outline (section 12.1) is sized from the synthesized
+netlist. After placement the lane holds 79,053 standard cells and 2,556 tap
+cells in 12,026.5 um2 (run ``lane-place``).
+
+10 Block schedule and latency derivation
+========================================
+
+10.1 Threads
+------------
+
+The add-compare-select recursion of a symbol passes through two register
+groups of the slice. The add runs from group A to group B, and the compare, the
+select and the register exchange run from group B back to group A. A thread can
+therefore start a symbol only every second cycle, and each slice interleaves two
+threads, thread 0 on the odd phases of the block counter and thread 1 on the
+even ones. A block of 72 + D symbols takes a thread 2(72 + D) cycles, 160 at
+D = 8 and 168 at D = 12.
+
+A block starts every 22 cycles, since it carries 66 payload symbols and three
+symbols arrive per cycle. The four slices and their two threads take the blocks
+in turn, so a thread receives a block every 8 x 22 = 176 cycles. For D up to 12
+a thread finishes its block at least 8 cycles before its next one starts.
+
+10.2 Buffers
+------------
+
+The distributor holds one buffer of 22 rows for each block in flight. Every
+thread has one block in flight, so there are eight buffers, and buffer b holds
+the block with k mod 8 = b, written in the block's own 22 cycles. The tail of
+block k is the head of block k + 1, so it is read from the next buffer and never
+stored twice. Every row is read before its buffer is written again 176 cycles
+later.
+
+The collector writes each decision into its slice's region at the decision's
+payload row and column, and it reads one payload row per cycle in stream order
+at a fixed time (section 10.3). Block k + 4 is detected by the same slice on
+the other thread. Its row p is first written at the end of cycle
+22k + 105 + t + 2D + 6p, with t its thread, while row p of block k is read at
+the end of cycle 22k + 128 + 2D + p. Rows 0 to 4 would thus be overwritten
+before they are read. Thread 1 writes those rows into five rows of their own,
+so a region holds 27 rows. The count does not depend on D.
+
+10.3 LLR latency
+----------------
+
+Lane cycle c of section 3.1 is the cycle in which the distributor's input
+register holds the three samples of that cycle. The distributor's block counter
+starts two cycles before lane cycle 0, so payload row p of block k (stream
+symbols 66k + 3p to 66k + 3p + 2) is held in cycle 22k + p.
+
+The collector's read time is set by the decision that is ready last, that of
+payload symbol 65 of a block on thread 1, which the slice emits when it takes
+the block's last position. The table below follows it through the pipeline
+stages of the distributor, the slice, the collector and the map units.
+
+==================  ==========================================================
+lane cycle          event
+==================  ==========================================================
+22k + p             the input register holds payload row p
+22k                 thread 1 feeds position 0 of block k
+22k + 142 + 2D      thread 1 feeds position 71 + D, the last
+22k + 148 + 2D      the slice's output register holds its decision, after six
+                    stages (feed, metric, candidate, path metric, decision
+                    copy, output)
+22k + 149 + 2D      the collector's slot holds it, and payload row 21 is read
+22k + 128 + 2D + p  payload row p is read
+22k + 132 + 2D + p  the LLR output registers hold row p, after the collector's
+                    output register and three map stages
+==================  ==========================================================
+
+The latency is the difference between the first and the last line,
+
+    L\ :sub:`lane` = 2D + 132 cycles,
+
+for every row and block. Payload row p of a block on thread t is ready
+5(21 - p) + 1 - t cycles before it is read, so no row is read early. The tap
+marks and the tap word pass through the same three stages as the map units.
+With the top's two pin registers the pin-to-pin latency is 2D + 134 cycles
+(section 4.1).
+
+10.4 Tap FIFO depth
+-------------------
+
+A lane taps one symbol every second lane cycle. At 1.125 GHz x 1.0003 a tap
+arrives at most every 1,777 ps, and the core reads up to one tap per 1.0 ns
+cycle, so taps do not accumulate. The depth is set by the time an entry stays
+in use as seen by the write side. The write pointer passes two ``cclk`` flops
+and the read follows in the next cycle, about three core cycles (3.0 ns), and
+the read pointer returns through two lane clock flops, about three lane cycles
+(2.7 ns). An entry is thus freed about 5.7 ns, or 3.2 tap intervals, after it
+is written, and at most four entries are in use when a tap is written. Eight
+entries hold twice that.
+
+10.5 Reset length
+-----------------
+
+The slowest clock is ``hclk`` at 4 ns. Every domain's reset is taken into
+``hclk``, for HOST_STATUS and the host bridge, and the longest path that a
+reset must clear is this crossing, three ``hclk`` cycles or 12 ns (section
+7.3). The minimum low time of 64 ns, 16 ``hclk`` cycles, covers it more than
+five times over.
+
+11 Timing budgets
+=================
+
+11.1 Corners
+------------
+
+The timing targets are setup at SS, 0.63 V and 100 C, with 5% on-chip
+variation (early derate 0.95, late derate 1.05), and hold at SS and at FF. The SRAM macros have a
+typical view only, so their cell delays are derated by 10% at every corner and
+paths through them are estimates. The clock uncertainties are those of
+section 5. At most 32% of the cells of each level may be SLVT, and hold buffers
+must stay under 8% of each level's cell area.
+
+11.2 Port budgets
+-----------------
+
+Each top-level budget counts from the mean clock arrival at the top's registers
+of that clock (interface description, section 1). The table below gives the
+budget outside the die and the time that remains inside. The last column is
+that time as nominal delay under the 5% late derate.
+
+======================  =======  ===========  ===========  ==========  ==========
+ports                   clock    outside ps   uncert. ps   inside ps   nominal ps
+======================  =======  ===========  ===========  ==========  ==========
+``smpN_data``, valid    lclkN    400 in       25           463.6       441.5
+``llrN_*``              lclkN    445 out      25           418.6       398.7
+``fec_dec``, valid      cclk     500 in       30           470.0       447.6
+AHB inputs              hclk     2,200 in     100          1,700.0     1,619.0
+AHB outputs             hclk     2,000 out    100          1,900.0     1,809.5
+======================  =======  ===========  ===========  ==========  ==========
+
+For example, the LLR output register to pin path has 888.6 - 445 - 25 =
+418.6 ps for the register's clock to output, the route to the north edge and
+the output buffer. An output register whose clock arrives later than the mean,
+or an input register whose clock arrives earlier, loses the difference.
+
+Scan ports and ``scan_en`` have 100 ps in ``func`` and 2,500 ps in ``shift``.
+The top's flow constraints time ``scan_en`` with a setup multicycle of four,
+and sign-off holds it at its mode's value. Each clock-domain crossing is
+bounded by the shorter period of its two clocks, and the reset pins by the
+shortest period, 888.6 ps. Neither has a hold check.
+
+11.3 Lane ports
+---------------
+
+The constraints of the lane give every port except ``lclk`` 250 ps outside the
+lane, counted from the mean ``lclk`` arrival inside it, for inputs and outputs
+alike. These 250 ps belong to the top, to the interface register's clock to
+output and the route to the lane pin, or to the route from the lane pin and the
+interface register's setup. Inside the lane 888.6 - 250 - 25 = 613.6 ps remain,
+or 584.4 ps of nominal delay. Every functional lane port starts or ends at a
+lane register, except the upper 16 bits of ``cfg_rdata``, which are constant
+zero. The views of the lane are written without a driving cell and without
+derates, so that the top applies its own.
+
+11.4 Histogram read path
+------------------------
+
+Each bank's increment runs in one core cycle from the register file's read
+clock to its write data. The read data pass the forwarding multiplexer and two
+32-bit saturating increments and return as write data, and the same value is
+kept for forwarding. The table below gives the budget. It rests on the typical
+view of ``fakeregfile_128x64`` and is an estimate.
+
+=================================================  ==========
+item                                               ps
+=================================================  ==========
+period of ``cclk``                                 1,000.0
+setup uncertainty                                  -30.0
+clock to output, 218 ps derated by 10%             -239.8
+write data setup                                   -50.0
+left for logic and routes                          680.2
+the same under the 5% late derate                  647.8
+with the early offset of section 12.5 (120 ps)     800.2
+=================================================  ==========
+
+The read-address registers move early with ``rclk``, so the address path keeps
+its full cycle, and the paths into those registers lose the offset.
+
+11.5 Add-compare-select loop
+----------------------------
+
+Each half of a slice's two-cycle loop has one lane cycle less uncertainty,
+863.6 ps. Group B to group A is the longer half. With group B early by X/2 and
+group A late by X/2 (section 12.5) it gains X, and group A to group B loses X.
+The copies from group A to group B are short paths, and the offset adds X to
+their hold margin. At D = 8 group A holds 564 flops per slice and group B 692,
+2,256 and 2,768 per lane. The lane's mean arrival therefore moves by
+(2,256 - 2,768) / 16,098 of X/2, less than 4 ps at the largest offset, against
+about 20 ps for an offset on one group alone.
+
+11.6 Slack of the trial placement
+---------------------------------
+
+The table below gives the slack of the trial placement with ideal clocks and
+placement parasitics (runs ``lane-place`` and ``top-place``). No clock tree,
+routing or hold repair has been run, so these figures show the margin ahead of
+those steps only.
+
+=========  ==========  ============  ========  ======================================
+level      group       setup ps      hold ps   worst path
+=========  ==========  ============  ========  ======================================
+lane       lclk        +28.5         +2.55     ``scan_en`` to a scan flop's SE pin
+lane       lclk        +37.4                   register to register, distributor
+                                               phase counter to a slice's sample
+                                               register
+top        cclk        +19.1                   word valid to the fitting engine state
+top        lclk0 to 3  +127.5 to
+                       +158.7
+top        hclk        +1,403.7
+top        all                       -16.3     write data to a delay line macro
+=========  ==========  ============  ========  ======================================
+
+The top has 354 hold violations before clock-tree synthesis, and its worst
+lands on an SRAM input with the 50 ps hold requirement, so it is an estimate.
+
+12 Floorplan and clocking
+=========================
+
+12.1 Outline
+------------
+
+The lane's width is chosen so that four lanes and three channels span the top's
+core at an aspect of 2.5 and a top utilization of 52%, counting 7,440 um2 for
+the top's own cells and SRAMs, and its height gives the lane 54% utilization
+with every flop counted as its scan twin. Lengths snap to a grid of 0.432 um in
+x, the least common multiple of the site and the M5 pitch, and 0.54 um in y, two
+rows. The top's width follows from the lanes, and its height from its
+utilization with its own cells, the SRAMs and the lanes. The table below gives
+the result of the trial placement (runs ``lane-place`` and ``top-place``).
+
+===========================  ==========================  ==========================
+item                         ``sova_lane``               ``sova_top``
+===========================  ==========================  ==========================
+die                          165.456 x 138.780 um        698.544 x 284.580 um
+core margin                  0.540 um                    2.160 um
+core area                    22,634.6 um2                194,563 um2
+utilization, target          54%                         52%
+utilization, placed          53.1%                       52.2%
+standard cells, no taps      79,053                      29,756
+SLVT share of cells          18.5%                       21.8%
+routing layers               M1 to M6                    M1 to M7
+===========================  ==========================  ==========================
+
+The top's own cells and SRAMs take 9,238.1 um2 with scan flops, more than the
+7,440 um2 that the lane's outline assumed, so the die's aspect is 2.45. The
+top's utilization counts the lanes and SRAMs.
+
+The lanes are placed in a row along the south edge, lane 0 at the west, with
+10.8 um channels between them and a band of 10.8 um between the south edge and
+the lanes. Both stay under the specification's 12 um. Above the lanes and
+another 10.8 um channel lies the strip from 160.38 um to the top of the core,
+which holds the top's logic. The core on ``cclk`` must stay compact in the east
+of the strip, under the ``fec_dec`` pins and next to the east pins, and its
+SRAMs are placed there (section 12.3).
+
+12.2 Pins
+---------
+
+Pins are placed by side as the table below gives. Each lane pin on the top's
+south and north edges lies straight below or above the lane pin it serves.
+
+=======  =====  ================================================================
+edge     layer  pins
+=======  =====  ================================================================
+south    M5     ``lclkN``, ``lrstN_n``, ``smpN_*``, ``scan_lane_in`` and
+                ``scan_lane_out`` bits 4N+3 to 4N, below lane N, and
+                ``scan_en`` in the channel between lanes 1 and 2
+north    M5     ``llrN_*`` above lane N, and ``fec_dec`` and ``fec_valid``
+                from the west edge of the SRAM rows to the east end of the core
+east     M4     ``cclk``, ``crst_n``, ``hclk``, ``hrst_n``, ``ahb_*``,
+                ``scan_core_*`` and ``scan_host_*``, from 160.38 um to the top
+                of the core
+west            none
+=======  =====  ================================================================
+
+The pins of the lane itself are spread along its south edge (``scan_in``,
+``scan_en``, ``rst_n``, ``lclk``, ``smp_valid``, ``smp_data``, ``scan_out``) and
+its north edge (``llr_data``, ``llr_valid``, ``llr_tap``, ``tap_data``,
+``tap_valid``, ``cfg_*``) on M5.
+
+12.3 Macros
+-----------
+
+The lanes and SRAMs are placed as the table below gives (macro placement of run
+``top-place``), all in orientation R0, which turns each SRAM's pins west. Each
+SRAM has a gap of 6.48 um of rows in front of its pins for the hold buffers its
+inputs need, and 21.6 um at the east end of the core stays free for the host
+logic. The halo around every macro is 1.08 um.
+
+=============================  ======================  ==============================
+instances                      cell                    lower-left corners, um
+=============================  ======================  ==============================
+``u_lane0`` to ``u_lane3``     ``sova_lane``           x = 2.160, 178.416, 354.672,
+                                                       530.928, y = 10.800
+delay lines 0 to 3             ``fakeram_256x64``      x = 588.384, 611.280, 634.608,
+                               (16.72 x 42.00 um)      657.936, y = 240.336
+histogram banks 0 to 7         ``fakeregfile_128x64``  x = 562.464 to 666.144,
+                               (8.36 x 33.60 um)       y = 199.824
+=============================  ======================  ==============================
+
+12.4 Power grid
+---------------
+
+The grid of the lane ends at M6, whose straps are the supply pins of the lane.
+The grid of the top adds M7, whose straps are the supply pins of the top and
+cross the lanes. The table below gives the straps.
+
+======  ==========================  ==========  ==========  ======================
+layer   use                         width um    pitch um    level
+======  ==========================  ==========  ==========  ======================
+M1, M2  rails on the rows           0.018       0.54        lane and top
+M5      straps                      0.120       5.4         lane and top
+M6      straps, lane supply pins    0.288       5.4         lane and top
+M7      straps, top supply pins     0.544       10.8        top only
+======  ==========================  ==========  ==========  ======================
+
+The top joins each lane's M6 pins from M7, and each SRAM's M4 pins from M5.
+Every connection from M6 to M7 uses a V6 cut pitch of 78 nm.
+
+12.5 Clocks
+-----------
+
+Each ``lclkN`` enters on the south edge straight below the ``lclk`` pin of its
+lane, 36.4 um from the west edge of the lane, and crosses the band into it. The
+same clock reaches the top's registers of lane N: the sample and LLR registers,
+the tap FIFO's write side, the lane side of the configuration channel and the
+lane's reset synchronizer. ``cclk`` enters on the east edge beside the core, and
+its tree spans the compact core with the SRAMs instead of the die (Design
+review, section 1, finding R2). ``hclk`` enters on the east edge as well. The
+caps below hold from the top's clock pin.
+
+=========  ==================================  ===================================
+clock      insertion delay                     skew, scheduled offsets excluded
+=========  ==================================  ===================================
+lclkN      at most 560 ps, lane tree included  at most 100 ps
+cclk       at most 350 ps                      at most 80 ps
+hclk       no cap                              no cap
+=========  ==================================  ===================================
+
+Two groups of registers take a scheduled offset. The table below gives the
+plan. The offsets are planned values, to be set by the clock-tree scripts,
+which are not yet built. Each offset lies within 120 ps of its clock's mean
+arrival, and after routing at SS each must be achieved within 20 ps of its
+plan.
+
+======  =====================================  ==================  ================================
+clock   group                                  planned offset      path served
+======  =====================================  ==================  ================================
+lclkN   add-compare-select group B of every    early by X/2, X/2   group B to group A (compare,
+        slice of every lane                    at most 120 ps      select, register exchange)
+lclkN   add-compare-select group A of every    late by X/2         the same loop
+        slice of every lane
+cclk    ``rclk`` of every histogram bank and   early, at most      read data, forwarding, 32-bit
+        the bank's read-address registers      120 ps              increment, write data
+======  =====================================  ==================  ================================
+
+The split of X between the two groups keeps the lane's mean arrival nearly in
+place (section 11.5). A bank's ``rclk`` and ``wclk`` come from the same clock
+gate in the RTL, so the offset goes on the ``rclk`` branch after the gate.
+
+12.6 IR drop
+------------
+
+The static IR drop is at most 3% on each rail, shared between the levels as the
+table below gives.
+
+=======================  ========================================================
+item                     value
+=======================  ========================================================
+lane share               1.0%, from the lane's M6 pins to its cells
+top share                2.0%, from the top's M7 pins to its cells, the SRAMs
+                         and the lanes' M6 pins
+SRAM power               3 mW per ``fakeram_256x64`` and 2.5 mW per
+                         ``fakeregfile_128x64``, 32 mW for the twelve
+lane power               each lane at its own routed power
+=======================  ========================================================
+
+The top's analysis counts each lane at its own routed power, applied as a
+macro power (Design review, section 1, finding S5). The SRAM figures are
+planning values, so the analysis that uses them is an estimate. The lane's
+routed power does not exist yet. Its placement reports 32.5 mW at the slow
+corner and 48.7 mW at the fast corner with ideal clocks (run ``lane-place``),
+which only sets the order of magnitude.
+
+13 Scan
+=======
+
+Scan is full, with chains per clock domain. The table below lists them.
+
+==========  ======  ======================================  ============================
+domain      chains  top ports                               content
+==========  ======  ======================================  ============================
+lclkN       4       ``scan_lane_in`` and ``scan_lane_out``  the lane's flops and the
+                    bits 4N+3 to 4N                         top's lclkN registers
+cclk        4       ``scan_core_in``, ``scan_core_out``     the core's flops
+hclk        1       ``scan_host_in``, ``scan_host_out``     the host side's flops
+==========  ======  ======================================  ============================
+
+The four chains of a lane pass through its ``scan_in`` and ``scan_out`` pins,
+and the registers of the top on ``lclkN`` join the chains of lane N at the top.
+The lane has 16,098 scan flops (run ``lane-place``), about 4,025 per chain
+before the top's registers are added, and a chain load takes about 40 us at the
+shift clock of 100 MHz.
+
+Synchronizer flops are kept out of the chains. The two flops of each reset
+synchronizer have an asynchronous reset and no scan twin, so the flow leaves
+them as they are (12 at the top, run ``top-place``). The flops of the two-flop
+synchronizers on the crossings are scan flops in the current netlist and must
+be left out when the chains are stitched. The top has 5,146 scan flops.
+
+Flops become scan flops after the floorplan, and until the chains are stitched
+each scan input is tied to its flop's data input. The lane's ``scan_out`` is
+tied to zero in the RTL until then. Every clock gate's SE pin is driven by
+``scan_en``, the instanced ones from the RTL and the inferred ones from the
+flow, 577 in each lane and 136 at the top.

@@ -25,7 +25,11 @@ module sova_cfg_channel #(
   output logic        cfg_write,
   output logic [7:0]  cfg_addr,
   output logic [31:0] cfg_wdata,
+  // No lane register field is above bit 15, and the lane drives the upper
+  // half low, so it is not captured.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] cfg_rdata
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam int COUNT_BITS = $clog2(SETTLE_CYCLES + 1);
@@ -157,7 +161,7 @@ module sova_cfg_channel #(
 
   always_ff @(posedge lane_clk) begin
     if (capture) begin
-      lane_rdata <= cfg_rdata;
+      lane_rdata <= {16'd0, cfg_rdata[15:0]};
     end
   end
 

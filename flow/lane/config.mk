@@ -1,0 +1,34 @@
+# ============================================================================
+# config.mk : sova_lane partition
+# ============================================================================
+
+SOVA_ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SOVA_DESIGN_JSON ?= $(SOVA_ROOT)/designs/sova_lane.json
+export SOVA_SDC_FILE := $(SOVA_ROOT)/constraints/sova_lane.sdc
+
+include $(SOVA_ROOT)/flow/common.mk
+
+# The lane has no SRAM: its reorder and input buffers are flop arrays, the
+# largest 5,184 bits.
+export SYNTH_MEMORY_MAX_BITS := 16384
+
+# Sign-off also times the lane's typical view; the flow itself uses slow and
+# fast only.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is sized for the scan netlist before the flops are swapped.
+export PRE_FLOORPLAN_TCL  := $(SOVA_FLOW_DIR)/scripts/lane_floorplan.tcl
+export FOOTPRINT_TCL      := $(SOVA_FLOW_DIR)/scripts/lane_pins.tcl
+export POST_FLOORPLAN_TCL := $(SOVA_FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL            := $(SOVA_FLOW_DIR)/scripts/lane_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The top's grid and signals pass over the lane on M7.
+export MAX_ROUTING_LAYER := M6

@@ -1,0 +1,49 @@
+# ============================================================================
+# config.mk : sova_top with four hardened lanes
+# ============================================================================
+
+SOVA_ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SOVA_DESIGN_JSON ?= $(SOVA_ROOT)/design.json
+export SOVA_SDC_FILE := $(SOVA_ROOT)/constraints/sova_top.sdc
+
+include $(SOVA_ROOT)/flow/common.mk
+
+# The lane is a hard macro here: its RTL stays out, and slang takes its ports
+# from the abstract's Liberty. Blackboxing the module instead leaves its
+# parameters on the cell, which the Liberty view does not have.
+export VERILOG_FILES := $(filter-out $(SOVA_ROOT)/rtl/lane/%,$(VERILOG_FILES))
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The lane's views come from its placed database (make lane-abstract).
+SOVA_LANE_VIEWS ?= $(SOVA_ROOT)/build/flow/sova_lane/abstract
+SOVA_SRAM_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                                $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                                $(SOVA_LANE_VIEWS)/sova_lane.lef
+export ADDITIONAL_LIBS       = $(SOVA_SRAM_LIBS) $(SOVA_LANE_VIEWS)/sova_lane_slow.lib
+export SOVA_SLOW_MACRO_LIBS  = $(SOVA_SRAM_LIBS) $(SOVA_LANE_VIEWS)/sova_lane_slow.lib
+export SOVA_FAST_MACRO_LIBS  = $(SOVA_SRAM_LIBS) $(SOVA_LANE_VIEWS)/sova_lane_fast.lib
+
+# The fakeregfile has no layout.
+export GDS_ALLOW_EMPTY := fake.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   := $(SOVA_FLOW_DIR)/scripts/top_floorplan.tcl
+export FOOTPRINT_TCL       := $(SOVA_FLOW_DIR)/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL  := $(SOVA_FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL := $(SOVA_FLOW_DIR)/scripts/top_macros.tcl
+export PDN_TCL             := $(SOVA_FLOW_DIR)/scripts/top_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MAX_ROUTING_LAYER := M7
