@@ -54,7 +54,9 @@ check-rtl:
 	$(SIGNOFF) run signoff/sova_lane.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/sova_top.toml --only lock,design,bench,mutants
 
-early:
+# The lane is judged on its placed database, the top on its netlist, which
+# needs the lane's views.
+early: lane-abstract top-synth
 	$(SIGNOFF) run signoff/sova_lane.toml --early $(BUILD)/flow/sova_lane/place.odb
 	$(SIGNOFF) run signoff/sova_top.toml --early $(BUILD)/flow/sova_top/synth.v
 

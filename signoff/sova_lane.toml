@@ -23,6 +23,19 @@ name = "shift"
 sdc  = ["constraints/sova_lane.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets toward the top's interface registers
+# ----------------------------------------------------------------------------
+
+# Every lane port starts or ends at a register of the top placed at the
+# lane's edge, so each side keeps 250 ps of the 888.6 ps cycle.
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -24,6 +24,45 @@ name = "shift"
 sdc  = ["constraints/sova_top.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets the specification leaves to the implementation
+# ----------------------------------------------------------------------------
+
+# Scan ports meet a tester's flops; in func they carry a tenth of a cycle.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# In shift the functional budgets stand as in func.
+[[timing.port]]
+name     = ["smp*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["llr*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name     = ["fec_*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["ahb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.2]
+output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -49,4 +88,4 @@ model = ["tb/models/fakeregfile_128x64.v"]
 name = "sova_lane"
 lef  = "build/flow/sova_lane/abstract/sova_lane.lef"
 gds  = "build/flow/sova_lane/final.gds"
-lib  = { slow = "build/flow/sova_lane/abstract/sova_lane_slow.lib", fast = "build/flow/sova_lane/abstract/sova_lane_fast.lib" }
+lib  = { slow = "build/flow/sova_lane/abstract/sova_lane_slow.lib", typical = "build/flow/sova_lane/abstract/sova_lane_typical.lib", fast = "build/flow/sova_lane/abstract/sova_lane_fast.lib" }

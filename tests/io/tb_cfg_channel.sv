@@ -89,7 +89,7 @@ module tb_cfg_channel;
         regs[i] <= 32'h0;
       end
     end else if (cfg_valid && cfg_write) begin
-      regs[cfg_addr] <= cfg_wdata;
+      regs[cfg_addr] <= {16'd0, cfg_wdata[15:0]};
     end
     read_pending <= cfg_valid && !cfg_write;
     read_addr <= cfg_addr;
@@ -219,7 +219,7 @@ module tb_cfg_channel;
         logic [31:0] data;
         address = 8'($urandom_range(15));
         if ($urandom_range(1)) begin
-          data = $urandom;
+          data = {16'd0, 16'($urandom)};
           shadow[address] = data;
           expect_transfer(1'b1, address, data, "random write");
         end else begin

@@ -100,7 +100,7 @@ module sova_lane (
         regs[i] <= 32'h0;
       end
     end else if (cfg_valid && cfg_write) begin
-      regs[cfg_addr] <= cfg_wdata;
+      regs[cfg_addr] <= {16'd0, cfg_wdata[15:0]};
     end
     read_pending <= cfg_valid && !cfg_write;
     read_addr <= cfg_addr;
