@@ -221,6 +221,11 @@ def write_fit_case(name, case):
 
 
 def main():
+    global CASES
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        CASES = sys.argv[2]
+    elif len(sys.argv) != 1:
+        sys.exit("usage: gen_cases.py [--out DIR]")
     os.makedirs(CASES, exist_ok=True)
     for case in lane_scenarios():
         write_lane_case(case)
