@@ -43,9 +43,13 @@ module sova_delay_line (
   end
 
   // earliest tap of a word in bits 15:0
-  always_ff @(posedge clk) begin
-    if (tap_valid) begin
-      pack[16 * tap_count[1:0] +: 16] <= tap_data;
+  // One enable per quarter. The bench failed on this register written
+  // through an indexed part-select as Yosys reads it, and passes so.
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    always_ff @(posedge clk) begin
+      if (tap_valid & (tap_count[1:0] == 2'(q))) begin
+        pack[16 * q +: 16] <= tap_data;
+      end
     end
   end
 
