@@ -40,7 +40,7 @@ it. A cover marked "planned" does not exist yet.
        then breaks the 350 ps cap.
      - The core is compact in the east of the strip. The histogram path takes
        an early offset on ``rclk`` and the read-address registers.
-     - top floorplan (``check_floorplan``); insertion and offset script after
+     - top floorplan check on top-place-2; insertion and offset script after
        the tree (planned)
    * - R3
      - moderate
@@ -54,7 +54,8 @@ it. A cover marked "planned" does not exist yet.
        41,000 to 50,000 cells against 26,000.
      - Buffer rows are written through clock gates. D is set within 8 to 12
        from the first synthesis.
-     - first-synthesis run record
+     - run record ``lane-first-synthesis`` (81,657 cells at D = 8, above
+       the plan; open)
    * - R5
      - serious
      - A bridge held in reset cannot answer ERROR, so a pending write ended OKAY
@@ -105,14 +106,15 @@ it. A cover marked "planned" does not exist yet.
        the other domain's reset through its own synchronizer. The configuration
        channel uses a four-phase handshake, which a reset can lower but never
        raise.
-     - bench run ``reset_sweep``
+     - bench run ``reset_sweep``; interface harness sweeps in ``tests/io``
    * - S2
      - serious
      - A lane reset between two configuration writes of a fit leaves the lane
        with default maps for some states and fitted maps for others.
      - A reset of the lane at any time from the start of its fit until its swap
        is acknowledged aborts that lane's fit.
-     - bench run ``reset_lane`` (planned case)
+     - core harness run ``fit_abort`` (a lane reset at its third write and a
+       channel error at its fifth, result 4 and no later writes)
    * - S3
      - serious
      - A slip late in an epoch fails only a window in the next epoch, so the

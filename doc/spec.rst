@@ -502,7 +502,7 @@ The lane was synthesized at each window depth D tried before D was fixed. The
 table below gives the first count at each depth. The unit-level count is a
 generic Yosys synthesis of the lane RTL, flattened and not mapped to cells. The
 flow count is the flow's own synthesis into ASAP7 cells with inferred clock
-gates (run ``lane-synth``).
+gates (run ``lane-synth-d10`` and its D = 8 rerun).
 
 =====  =====================  ======================
 D      unit-level count       flow synthesis
@@ -520,7 +520,7 @@ planned count.
 ---------
 
 The table below gives the count of each unit of the lane at D = 8, from the
-synthesis statistics of run ``lane-synth``. The flops are counted in the same
+synthesis statistics of run ``lane-synth-d10`` and its D = 8 rerun. The flops are counted in the same
 run's netlist. Each slice's count includes its clock gate.
 
 ==================  ==================  ========  ==========  ========
@@ -572,11 +572,11 @@ buffer depths are derived in section 10.2.
 The lane was planned at about 26,000 cells, and the design review expected
 41,000 to 50,000 (Design review, section 1, finding R4). At D = 8 the lane has
 81,657 cells and 11,014.5 um2 after synthesis, or 12,188.1 um2 with every flop
-counted as its scan twin (floorplan of run ``lane-place``). The planned size of
+counted as its scan twin (floorplan of run ``lane-place-1``). The planned size of
 the lane is corrected to about 82,000 cells and 12,200 um2 of cell area with
 scan flops. The lane's outline (section 12.1) is sized from the synthesized
 netlist. After placement the lane holds 79,053 standard cells and 2,556 tap
-cells in 12,026.5 um2 (run ``lane-place``).
+cells in 12,026.5 um2 (run ``lane-place-1``).
 
 10 Block schedule and latency derivation
 ========================================
@@ -771,7 +771,7 @@ about 20 ps for an offset on one group alone.
 ---------------------------------
 
 The table below gives the slack of the trial placement with ideal clocks and
-placement parasitics (runs ``lane-place`` and ``top-place``). No clock tree,
+placement parasitics (runs ``lane-place-1`` and ``top-place-2``). No clock tree,
 routing or hold repair has been run, so these figures show the margin ahead of
 those steps only.
 
@@ -805,7 +805,7 @@ with every flop counted as its scan twin. Lengths snap to a grid of 0.432 um in
 x, the least common multiple of the site and the M5 pitch, and 0.54 um in y, two
 rows. The top's width follows from the lanes, and its height from its
 utilization with its own cells, the SRAMs and the lanes. The table below gives
-the result of the trial placement (runs ``lane-place`` and ``top-place``).
+the result of the trial placement (runs ``lane-place-1`` and ``top-place-2``).
 
 ===========================  ==========================  ==========================
 item                         ``sova_lane``               ``sova_top``
@@ -861,7 +861,7 @@ its north edge (``llr_data``, ``llr_valid``, ``llr_tap``, ``tap_data``,
 -----------
 
 The lanes and SRAMs are placed as the table below gives (macro placement of run
-``top-place``), all in orientation R0, which turns each SRAM's pins west. Each
+``top-place-2``), all in orientation R0, which turns each SRAM's pins west. Each
 SRAM has a gap of 6.48 um of rows in front of its pins for the hold buffers its
 inputs need, and 21.6 um at the east end of the core stays free for the host
 logic. The halo around every macro is 1.08 um.
@@ -958,7 +958,7 @@ The top's analysis counts each lane at its own routed power, applied as a
 macro power (Design review, section 1, finding S5). The SRAM figures are
 planning values, so the analysis that uses them is an estimate. The lane's
 routed power does not exist yet. Its placement reports 32.5 mW at the slow
-corner and 48.7 mW at the fast corner with ideal clocks (run ``lane-place``),
+corner and 48.7 mW at the fast corner with ideal clocks (run ``lane-place-1``),
 which only sets the order of magnitude.
 
 13 Scan
@@ -977,13 +977,13 @@ hclk        1       ``scan_host_in``, ``scan_host_out``     the host side's flop
 
 The four chains of a lane pass through its ``scan_in`` and ``scan_out`` pins,
 and the registers of the top on ``lclkN`` join the chains of lane N at the top.
-The lane has 16,098 scan flops (run ``lane-place``), about 4,025 per chain
+The lane has 16,098 scan flops (run ``lane-place-1``), about 4,025 per chain
 before the top's registers are added, and a chain load takes about 40 us at the
 shift clock of 100 MHz.
 
 Synchronizer flops are kept out of the chains. The two flops of each reset
 synchronizer have an asynchronous reset and no scan twin, so the flow leaves
-them as they are (12 at the top, run ``top-place``). The flops of the two-flop
+them as they are (12 at the top, run ``top-place-2``). The flops of the two-flop
 synchronizers on the crossings are scan flops in the current netlist and must
 be left out when the chains are stitched. The top has 5,146 scan flops.
 

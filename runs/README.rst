@@ -20,6 +20,7 @@ lane-synth-d10      lane    synthesis     n/m        n/m       n/m     n/m      
 lane-place-1        lane    detailed pl.  +28.5      0         n/m     n/m        n/m    11,952
 top-place-1         top     global pl.    -208       -200,000  n/m     n/m        n/m    n/m
 top-place-2         top     detailed pl.  +19.1      0         n/m     n/m        n/m    4,175 + macros
+top-place-3         top     detailed pl.  -12.9      -58.3     n/m     n/m        n/m    4,175 + macros
 ==================  ======  ============  =========  ========  ======  =========  =====  ==============
 
 The records of the runs that decided something follow.
@@ -29,4 +30,5 @@ The records of the runs that decided something follow.
 * ``top-place.rst``: the top's trial placement, a failed first run and its fix.
 * ``bench-integration.rst``: the first bench runs on the whole design and the
   design faults they found.
-* ``top-mutants.rst``: the mutant run that failed before any mutant was drawn.
+* ``top-mutants.rst``: the mutant run that failed before any mutant was drawn,
+  the fix, and the passing run after it.

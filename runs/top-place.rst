@@ -43,4 +43,38 @@ and not 2.5.
 
 This run was made before the configuration channel stopped capturing the
 lane's upper read half, and before the delay-line packing fix of
-``top-mutants.rst``; the top needs placing again.
+``top-mutants.rst``, so the top was synthesized and placed again (top-place-3)
+from the fixed RTL, with the same scripts and 6 threads. Synthesis gave 29,226
+cells. After detailed placement the lane clocks and ``hclk`` keep their margin
+and ``cclk`` misses by 12.9 ps on 9 endpoints.
+
+========  =========  =========
+group     WNS (ps)   TNS (ps)
+========  =========  =========
+cclk      -12.9      -58.3
+hclk      +1416.2    0
+lclk0     +158.6     0
+lclk1     +158.2     0
+lclk2     +155.3     0
+lclk3     +158.9     0
+bounded   +40.1      0
+========  =========  =========
+
+The worst ``cclk`` path runs from the window-length register through the
+lock's window-end compare into its fail count, with two high-fanout nets
+(24 and 25 loads) after the compare:
+
+.. code-block:: text
+
+   Startpoint: u_core/u_regs/window_words[3]  (cclk)
+   Endpoint:   u_core/g_lane[1].u_lock/fail_count[0]  (cclk)
+     113.83 ^ window_words[3]/QN
+     590.99 v g_lane[1].u_lock/_3538_/Y (OA21x2, fanout 24)
+     697.00 ^ g_lane[1].u_lock/_3558_/Y (INVx2, fanout 25)
+     953.76 ^ fail_count[0]/D
+     940.85   data required time
+     -12.91   slack (VIOLATED)
+
+Registering the window-end flag a cycle ahead would take the compare off this
+path; that is the next change to try. The picture ``img/top_place.png`` is of
+top-place-2, whose floorplan is the same.
