@@ -81,6 +81,6 @@ It runs the model self-test, checks the committed vectors against the
 generator, runs the lane, core and interface harnesses, runs
 `signoff run --only lock,design,bench,mutants` on both levels, takes the lane
 through global placement and judges it (`flow-ci`), checks the floorplan, and
-runs `signoff run --early` on the placed lane and the synthesized top. It takes
-about an hour on 15 cores, most of it in the mutant runs and the lane's
-placement. `make signoff` (the full rebuild and sign-off) is not written yet.
+runs `signoff run --early` on the placed lane and the synthesized top. A clean
+clone took 36 minutes on this machine, most of it in the mutant runs and the
+lane's placement. `make signoff` (the full rebuild and sign-off) is not written yet.
