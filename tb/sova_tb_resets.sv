@@ -61,7 +61,7 @@ module sova_tb_resets;
   end
 
   // ==========================================================================
-  // Helpers
+  // Reset steps
   // ==========================================================================
 
   // access with a reset asserted a given time after its address phase
