@@ -56,7 +56,9 @@ check-rtl:
 
 # The lane is judged on its placed database, the top on its netlist, which
 # needs the lane's views.
-early: lane-abstract top-synth
+early:
+	$(MAKE) lane-abstract-place
+	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/sova_lane.toml --early $(BUILD)/flow/sova_lane/place.odb
 	$(SIGNOFF) run signoff/sova_top.toml --early $(BUILD)/flow/sova_top/synth.v
 

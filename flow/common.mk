@@ -88,15 +88,26 @@ export MACRO_ROWS_HALO_Y     := 1.08
 
 export GPL_TIMING_DRIVEN      := 1
 export GPL_ROUTABILITY_DRIVEN := 1
-export POST_GLOBAL_PLACE_TCL  := $(SOVA_FLOW_DIR)/scripts/post_place.tcl
+export POST_GLOBAL_PLACE_TCL  := $(SOVA_FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  := $(SOVA_FLOW_DIR)/scripts/post_place.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# Port budgets follow the built tree, so the SDC is read again in the hook
-# before repair. The block keeps a few ps of hold for flat timing.
+# SRAM clock pins are held off the tree while it is built and joined to the
+# register tree after; the skew schedule is applied next. Port budgets follow
+# the built tree, so the SDC is read again in the hook before repair. The
+# block keeps a few ps of hold for flat timing.
+export SOVA_SKEW_SCHEDULE     := $(SOVA_ROOT)/flow/skew_schedule.csv
+export CTS_BUF_LIST           := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            := $(SOVA_FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING := 1
 export POST_CTS_TCL           := $(SOVA_FLOW_DIR)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN      := 10
+export HOLD_SLACK_MARGIN      := 6
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS := 1

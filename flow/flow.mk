@@ -20,14 +20,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(FLOW_BUILD)/sova_lane \
             $(if $(LANE_JSON),SOVA_DESIGN_JSON=$(abspath $(LANE_JSON)))
 TOP_FLOW  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(FLOW_BUILD)/sova_top \
-            SOVA_LANE_VIEWS=$(LANE_ABSTRACT) $(if $(TOP_JSON),SOVA_DESIGN_JSON=$(abspath $(TOP_JSON)))
+            $(if $(TOP_JSON),SOVA_DESIGN_JSON=$(abspath $(TOP_JSON)))
 
 LANE_RESULTS  := $(FLOW_BUILD)/sova_lane/results/asap7/sova_lane/base
 TOP_RESULTS   := $(FLOW_BUILD)/sova_top/results/asap7/sova_top/base
 LANE_ABSTRACT := $(FLOW_BUILD)/sova_lane/abstract
+LANE_PLACED   := $(FLOW_BUILD)/sova_lane/abstract_place
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract \
-        top-synth top-floorplan top-place sdc-check flow-ci floorplan-check floorplan-check-top
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-abstract-place lane-views \
+        top-synth top-floorplan top-place top-cts top-route top-final sdc-check flow-ci floorplan-check floorplan-check-top
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -44,14 +45,33 @@ lane-place: lane-floorplan
 	$(LANE_FLOW) place
 	ln -sf $(LANE_RESULTS)/3_place.odb $(FLOW_BUILD)/sova_lane/place.odb
 
-# Views of the placed lane, one corner a session, from the SDC without its
-# driving cell
-lane-abstract: lane-place
-	mkdir -p $(LANE_ABSTRACT)
+lane-cts: lane-place
+	$(LANE_FLOW) cts
+
+lane-route: lane-cts
+	$(LANE_FLOW) route
+
+lane-final: lane-route
+	$(LANE_FLOW) finish
+	ln -sf $(LANE_RESULTS)/6_final.odb $(FLOW_BUILD)/sova_lane/final.odb
+	ln -sf $(LANE_RESULTS)/6_final.gds $(FLOW_BUILD)/sova_lane/final.gds
+
+# Views of the lane, one corner a session, from the SDC without its driving
+# cell. The placed lane's views serve the top's synthesis, floorplan and
+# placement, which need only its outline and pins; the top's tree and
+# everything after it use the routed lane's.
+lane-abstract-place: lane-place
+	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=3_place LANE_VIEW_DIR=$(LANE_PLACED)
+
+lane-abstract: lane-final
+	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=6_final LANE_VIEW_DIR=$(LANE_ABSTRACT)
+
+lane-views:
+	mkdir -p $(LANE_VIEW_DIR)
 	for corner in slow fast typical; do \
 	    $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
-	        RUN_LOG_NAME_STEM=abstract_$$corner \
-	        SOVA_ABSTRACT_CORNER=$$corner SOVA_ABSTRACT_DIR=$(LANE_ABSTRACT) || exit 1; \
+	        RUN_LOG_NAME_STEM=abstract_$$corner SOVA_ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) \
+	        SOVA_ABSTRACT_CORNER=$$corner SOVA_ABSTRACT_DIR=$(LANE_VIEW_DIR) || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -59,16 +79,30 @@ lane-abstract: lane-place
 # ----------------------------------------------------------------------------
 
 top-synth:
-	test -f $(LANE_ABSTRACT)/sova_lane.lef || { echo "top-synth: run lane-abstract first"; exit 1; }
-	$(TOP_FLOW) synth
+	test -f $(LANE_PLACED)/sova_lane.lef || { echo "top-synth: run lane-abstract-place first"; exit 1; }
+	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_PLACED) synth
 	ln -sf $(TOP_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/sova_top/synth.v
 
 top-floorplan: top-synth
-	$(TOP_FLOW) floorplan
+	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_PLACED) floorplan
 
 top-place: top-floorplan
-	$(TOP_FLOW) place
+	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_PLACED) place
 	ln -sf $(TOP_RESULTS)/3_place.odb $(FLOW_BUILD)/sova_top/place.odb
+
+# From the tree on, the routed lane's views; its LEF is the placed one's.
+top-cts:
+	test -f $(LANE_ABSTRACT)/sova_lane_fast.lib || { echo "top-cts: run lane-abstract first"; exit 1; }
+	cmp $(LANE_PLACED)/sova_lane.lef $(LANE_ABSTRACT)/sova_lane.lef
+	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) cts
+
+top-route: top-cts
+	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) route
+
+top-final: top-route
+	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) finish
+	ln -sf $(TOP_RESULTS)/6_final.odb $(FLOW_BUILD)/sova_top/final.odb
+	ln -sf $(TOP_RESULTS)/6_final.gds $(FLOW_BUILD)/sova_top/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -96,5 +130,5 @@ floorplan-check:
 	    RUN_LOG_NAME_STEM=check_floorplan SOVA_CHECK_DB=$(or $(LANE_CHECK_DB),3_3_place_gp.odb)
 
 floorplan-check-top:
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_floorplan SOVA_CHECK_DB=$(or $(TOP_CHECK_DB),3_place.odb)

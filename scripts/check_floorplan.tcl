@@ -75,6 +75,76 @@ proc tree_root {net} {
     return $net
 }
 
+# Scan flops whose SI a net reaches through buffers and inverters, and the
+# ports or lane pins it reaches, as {flops ends}
+proc chain_successors {net} {
+    set flops {}
+    set ends {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ends [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[[$inst getMaster] isBlock]} {
+                lappend ends "[$inst getName]/$pin"
+            } elseif {[string match SDFH* $master] && $pin eq "SI" && ![string match *_sync/* [$inst getName]]} {
+                lappend flops $inst
+            } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            }
+        }
+    }
+    return [list $flops $ends]
+}
+
+# Clock port that a clock pin's net comes from, through gates and buffers
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 # Die edge that a macro's signal pins face, after its orientation
 proc facing {inst} {
     set master [$inst getMaster]
@@ -463,6 +533,97 @@ if {[catch {
     }
     if {$plain == 0 && $loose == 0 && $scan > 0} {
         pass "$scan scan flops, every SE on scan_en"
+    }
+
+
+    # ------------------------------------------------------------------------
+    # Chains
+    # ------------------------------------------------------------------------
+
+    # Each chain is traced from its scan-in port through SI and QN, across
+    # buffers and inverters, to its scan-out port. A chain holds one clock
+    # and no synchronizer, and every other scan flop is on a chain.
+    if {$level eq "sova_lane"} {
+        set chains {}
+        for {set k 0} {$k < 4} {incr k} {
+            lappend chains [list "scan_in\[$k\]" "scan_out\[$k\]" lclk]
+        }
+    } else {
+        set chains [list [list scan_host_in scan_host_out hclk]]
+        for {set k 0} {$k < 4} {incr k} {
+            lappend chains [list "scan_core_in\[$k\]" "scan_core_out\[$k\]" cclk]
+        }
+        for {set bit 0} {$bit < 16} {incr bit} {
+            lappend chains [list "scan_lane_in\[$bit\]" "u_lane[expr {$bit / 4}]/scan_in\[[expr {$bit % 4}]\]" lclk[expr {$bit / 4}]]
+        }
+    }
+    set on_chain {}
+    set chain_failures 0
+    foreach chain $chains {
+        lassign $chain from to clock
+        set net [[$block findBTerm $from] getNet]
+        set length 0
+        set reached ""
+        set mixed {}
+        while {$net ne "NULL" && $length <= 100000} {
+            set next [chain_successors $net]
+            set ends [lsearch -all -inline -exact [lindex $next 1] $to]
+            if {[llength $ends] > 0} {
+                set reached $to
+                break
+            }
+            set flops [lindex $next 0]
+            if {[llength $flops] != 1} {
+                break
+            }
+            set flop [lindex $flops 0]
+            if {[dict exists $on_chain [$flop getName]]} {
+                break
+            }
+            dict set on_chain [$flop getName] 1
+            set root [clock_port [[$flop findITerm CLK] getNet]]
+            if {$root ne $clock} {
+                lappend mixed [$flop getName]
+            }
+            incr length
+            set net [[$flop findITerm QN] getNet]
+        }
+        if {$reached eq ""} {
+            fail "chain $from broken after $length flops"
+            incr chain_failures
+        } elseif {[llength $mixed] > 0} {
+            fail "chain $from holds [llength $mixed] flops off $clock, first [lindex $mixed 0]"
+            incr chain_failures
+        } elseif {$length == 0} {
+            fail "chain $from is empty"
+            incr chain_failures
+        } else {
+            pass "chain $from to $to: $length flops on $clock"
+        }
+    }
+    set off_chain 0
+    set synchronizers_on 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name [$inst getName]
+        if {[string match *_sync/* $name]} {
+            if {[dict exists $on_chain $name]} {
+                incr synchronizers_on
+            }
+        } elseif {![dict exists $on_chain $name]} {
+            incr off_chain
+        }
+    }
+    if {$off_chain > 0} {
+        fail "$off_chain scan flops on no chain"
+    }
+    if {$synchronizers_on > 0} {
+        fail "$synchronizers_on synchronizer flops on a chain"
+    }
+    if {$off_chain == 0 && $synchronizers_on == 0 && $chain_failures == 0} {
+        pass "[dict size $on_chain] flops on [llength $chains] chains, synchronizers off every chain"
     }
 
 } message]} {

@@ -6,7 +6,7 @@
 # clock-to-output and hide hold misses at the top.
 set corner $::env(SOVA_ABSTRACT_CORNER)
 set views  $::env(SOVA_ABSTRACT_DIR)
-set stem   [expr {[info exists ::env(SOVA_ABSTRACT_SOURCE)] ? $::env(SOVA_ABSTRACT_SOURCE) : "3_place"}]
+set stem   $::env(SOVA_ABSTRACT_SOURCE)
 
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
@@ -16,7 +16,18 @@ read_db $::env(RESULTS_DIR)/$stem.odb
 set ::lane_abstract 1
 read_sdc $::env(SOVA_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+
+# Placed views have ideal clocks; later ones carry the tree, and the final
+# one its extracted wires.
+if {$stem ne "3_place"} {
+    set_propagated_clock [all_clocks]
+}
+set spef $::env(RESULTS_DIR)/$stem.spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name sova_lane_$corner -cell_name sova_lane $views/sova_lane_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views/sova_lane.lef

@@ -1,6 +1,8 @@
 # ============================================================================
-# post_cts.tcl : port budgets from the built tree, then repair
+# post_cts.tcl : SRAM clocks, scheduled offsets, port budgets, then repair
 # ============================================================================
+
+source $::env(SOVA_FLOW_DIR)/scripts/clock_offsets.tcl
 
 # The SDC counts port budgets from the mean clock arrival, which exists only
 # now. SDC_FILE is unset at this stage, hence SOVA_SDC_FILE.
@@ -11,3 +13,4 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+source $::env(SOVA_FLOW_DIR)/scripts/report_clocks.tcl

@@ -114,6 +114,8 @@ module sova_lock (
   logic [15:0] matches_now;
   logic [7:0]  fail_count;
   logic        window_end;
+  logic [15:0] window_limit;
+  logic        window_zero;
   logic [15:0] threshold;
   logic        pass_on_match;
   logic        pass_on_miss;
@@ -269,7 +271,14 @@ module sova_lock (
   // Windows
   // ==========================================================================
 
-  assign window_end  = (17'(window_count) + 17'd1) >= 17'(window_words);
+  // The window length is copied a cycle ahead as its last count, so the
+  // window-end compare needs no adder on the path into hold and fail_count.
+  always_ff @(posedge clk) begin
+    window_limit <= window_words - 16'd1;
+    window_zero  <= window_words == 16'd0;
+  end
+
+  assign window_end  = window_zero | (window_count >= window_limit);
   assign matches_now = match_count + 16'(match);
   assign threshold     = hold ? hold_threshold : hunt_threshold;
   assign pass_on_match = (17'(match_count) + 17'd1) >= 17'(threshold);
@@ -381,7 +390,9 @@ module sova_lock (
   // word order. Window ends of new-epoch words close the validation period.
   assign new_epoch_word = compare_word & (head_half != last_half);
   assign late_window    = compare_word & window_end & validation_open & (head_half == half);
-  assign validating     = validation_open | epoch_boundary;
+  // The epoch unit reads this only after the boundary, when the register is
+  // already set, so the boundary itself stays off the path into the fit.
+  assign validating     = validation_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
