@@ -89,3 +89,75 @@ name = "sova_lane"
 lef  = "build/flow/sova_lane/abstract/sova_lane.lef"
 gds  = "build/flow/sova_lane/final.gds"
 lib  = { slow = "build/flow/sova_lane/abstract/sova_lane_slow.lib", typical = "build/flow/sova_lane/abstract/sova_lane_typical.lib", fast = "build/flow/sova_lane/abstract/sova_lane_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["irq_q", "u_host_bridge.ack", "u_host_bridge.req", "u_lane_if*.u_cfg_channel.ack",
+          "u_lane_if*.u_cfg_channel.req", "u_lane_if*.u_tap_fifo.rd_bin", "u_lane_if*.u_tap_fifo.rd_gray",
+          "u_lane_if*.u_tap_fifo.wr_bin", "u_lane_if*.u_tap_fifo.wr_gray"]
+reason = "four-phase request and acknowledge levels, tap FIFO Gray pointers (synthesis shares their top bit with the binary count) and the interrupt level, each from a register of its own domain into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lrst*_n"]
+to     = ["u_lane_if*.u_rst_sync.meta", "u_lane_if*.u_rst_sync.sync"]
+reason = "lane reset pin, asserted asynchronously and released through the lane interface's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hrst_n"]
+to     = ["u_host_rst_sync.meta", "u_host_rst_sync.sync"]
+reason = "host reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["crst_n"]
+to     = ["u_core_rst_sync.meta", "u_core_rst_sync.sync"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_rst_sync.rst_out_n", "u_host_rst_sync.rst_out_n", "u_lane_if*.u_rst_sync.rst_out_n"]
+reason = "each domain's retimed reset, taken into the other domains of its interfaces through their own synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane_if*.u_tap_fifo.mem"]
+to     = ["u_lane_if*.u_tap_fifo.rd_data"]
+reason = "tap FIFO entries, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane_if*.u_cfg_channel.lane_rdata", "u_lane_if*.u_cfg_channel.hold_write",
+          "u_lane_if*.u_cfg_channel.hold_wdata", "u_lane_if*.u_cfg_channel.hold_addr"]
+reason = "configuration channel words, held by their side of the handshake and taken by the other side on its synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_bridge.result_rdata", "u_host_bridge.hold_write", "u_host_bridge.hold_wdata",
+          "u_host_bridge.hold_addr", "u_host_bridge.result_error"]
+reason = "host bridge words, held by their side of the handshake and taken by the other side on its synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_lane*.scan_out"]
+to     = ["scan_lane_out"]
+reason = "the end of a lane's scan chain drives its port directly and is read by the tester only in shift; the lane's view times it on its lane clock"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "sova_epoch"
+text   = ["default: begin"]
+reason = "state is reset to IDLE and only ever assigned the five enum values, so the three unused codes of its 3-bit encoding are never reached"
+
+[[coverage.exclude]]
+module = "sova_fit"
+text   = ["default: begin"]
+reason = "state is reset to IDLE and only ever assigned the 18 enum values, so the 14 unused codes of its 5-bit encoding are never reached"

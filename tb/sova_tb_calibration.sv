@@ -19,6 +19,13 @@ module sova_tb_calibration;
   localparam int MIN_LANE   = 300;
   localparam int SCALE      = 64;
 
+  // windows of epoch 1 with injected misses, one per following lane, whose
+  // first 21 words hold no detection error
+  localparam int MARGIN_WINDOW [3] = '{26, 24, 25};
+
+  // four words into the second window that ends after the end of epoch 1
+  localparam int LATE_SLIP = (2 * EPOCH / WINDOW + 1) * WINDOW + 4;
+
   // counts read back, [lane][bank][entry of one half]
   count_t read_agree [LANES][2][64];
   count_t read_error [LANES][2][64];
@@ -237,9 +244,20 @@ module sova_tb_calibration;
       u_fec.base[l] = -offset[l];
       u_fec.latency[l] = 30.0 + 7.0 * l;
     end
-    if (slip)
+    if (slip) begin
       u_fec.slip_at[2] = EPOCH + 250;
+      u_fec.slip_at[1] = LATE_SLIP;
+    end
     u_fec.burst = 6;
+
+    // Each following lane misses the last 11 words of one window of
+    // epoch 1, so that window ends on a miss one match above Tk.
+    /* verilator unroll_disable */
+    for (int l = 0; l < 3; l++) begin
+      u_fec.invert_first[l] = (MARGIN_WINDOW[l] + 1) * WINDOW - 11;
+      u_fec.invert_last[l] = (MARGIN_WINDOW[l] + 1) * WINDOW - 1;
+      u_fec.invert_bits[l] = 2'b11;
+    end
 
     sova_tb.power_on_reset();
     start_streams(names);
@@ -286,6 +304,10 @@ module sova_tb_calibration;
                   32'h0000_FF00, 32'h0);
     u_ahb.check("IRQ_STATUS before validation", IRQ_STATUS, 32'h1, 32'h0);
 
+    /* verilator unroll_disable */
+    for (int l = 0; l < 3; l++)
+      check_margin_window(l);
+
     // Retired half 1 against the bench's own counts. The slip run takes the
     // bench's counts as read, which the calibration run checks entry by entry.
     /* verilator unroll_disable */
@@ -307,8 +329,10 @@ module sova_tb_calibration;
     /* verilator unroll_disable */
     for (int l = 0; l < LANES; l++) begin
       result[l] = fit_lane(read_agree[l], read_error[l], SCALE, MIN_BIN, MIN_LANE, fitted[l]);
-      if (slip && l == 2)
+      if (slip && (l == 1 || l == 2))
         result[l] = 2;
+      if (slip && l == 0)
+        result[l] = 4;
       if (result[l] != 1)
         fitted[l] = active_maps[l];
     end
@@ -323,6 +347,8 @@ module sova_tb_calibration;
         open_window(l, fit_from, fitted[l]);
     stop = 2 * EPOCH + 2 * WINDOW + 40;
     u_fec.run_to(stop);
+    if (slip)
+      abort_lane0();
     u_fec.wait_words(stop);
     wait_irq(20000.0);
     /* verilator unroll_disable */
@@ -374,14 +400,57 @@ module sova_tb_calibration;
       sova_tb.wait_output_cycle(l, source_end[l] + 2);
 
     if (slip) begin
-      $display("CHECK slip: lane 2's corrected words slipped by one word in HOLD in epoch 1;");
-      $display("CHECK       FIT_STATUS reports the skip, its ACTIVE maps and swap count stay");
+      $display("CHECK slip: lane 2's corrected words slipped by one word in HOLD in epoch 1, lane");
+      $display("CHECK       1's in the second validation window after it; FIT_STATUS reports both");
+      $display("CHECK       skips, their ACTIVE maps and swap counts stay; lane 0 reset during its");
+      $display("CHECK       fit is aborted");
     end else
       $display("CHECK calibration: three lanes hunt and hold at their own offsets, a noise lane");
     $display("CHECK       stays in HUNT, retired counts of epoch 1 against the bench's own counts,");
     $display("CHECK       epoch boundaries, fit of 32 parameters per lane against ACTIVE, FIT_STATUS,");
     $display("CHECK       swap counts, IRQ and its clear, retired half cleared, LLRs under new maps");
   endtask
+
+  // Lane 0 is fitted first, so a reset 1 us into the fit lands in its own
+  // fit and aborts it. The reset also returns its maps to their reset values.
+  task automatic abort_lane0();
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      u_ahb.read(CORE_STATUS, data);
+      polls++;
+    end while (!data[1] && polls < 2000);
+    expect_equal("FIT_BUSY seen after the validation windows", data[1], 1);
+    sova_tb.wait_ns(1000.0);
+    sova_tb.lane_reset(0, 64.0);
+  endtask
+
+  // The lock's windows start at word 0 and follow the bench's alignment
+  // once in HOLD, so the window must end on a miss with 20 or 21 matches.
+  function automatic void check_margin_window(int lane);
+    int    first;
+    int    misses;
+    int    tap;
+    bit    miss;
+    string last;
+    first = MARGIN_WINDOW[lane] * WINDOW;
+    misses = 0;
+    miss = 1'b0;
+    /* verilator unroll_disable */
+    for (int j = first; j < first + WINDOW; j++) begin
+      tap = word_tap[lane][j];
+      miss = tap < 0 || gray_pair(int'(tap_word[lane][tap][15:14])) != word_bits[j][2 * lane +: 2];
+      if (miss)
+        misses++;
+    end
+    last = miss ? "miss" : "match";
+    $display("NOTE lane %0d window %0d: %0d misses, ending on a %s", lane, MARGIN_WINDOW[lane],
+             misses, last);
+    expect_true($sformatf("lane %0d window %0d ends on a miss with 20 or 21 matches", lane,
+                          MARGIN_WINDOW[lane]),
+                miss && (misses == 11 || misses == 12));
+  endfunction
 
   task automatic wait_irq(realtime limit);
     realtime start;
@@ -485,8 +554,96 @@ module sova_tb_calibration;
                   u_fec.same_entry_pairs[l] > 0);
     end
 
+    long_count();
+
     $display("CHECK counters: words in bursts of 24 back to back, counter reads during the");
-    $display("CHECK          increments within their bounds, every count of four lanes exact");
+    $display("CHECK          increments within their bounds, every count of four lanes exact,");
+    $display("CHECK          one error count of lane 0 past 12,288 read exactly");
+  endtask
+
+  // A flat stream of level 0 on lane 0, with every corrected LSB inverted,
+  // drives one error count of its LSB bank past 12,288, the first count at
+  // which the carry skips bit 12. Tk = 0 keeps every lock in HOLD though
+  // each word misses.
+  localparam int LONG_TAPS = 12320;
+
+  task automatic long_count();
+    int          start;
+    int          first_flat;
+    int          last_word;
+    int          busiest;
+
+    u_ahb.write(LOCK_HOLD, 0);
+    /* verilator unroll_disable */
+    for (int l = 1; l < LANES; l++)
+      u_fec.follow[l] = 1'b0;
+    u_fec.burst = 0;
+    start = (input_cycle(0) / BLOCK_CYCLES + 2) * BLOCK_CYCLES;
+    play_flat(0, start, 2 * LONG_TAPS + 200);
+    sova_tb.wait_output_cycle(0, start);
+    first_flat = tap_total[0];
+    last_word = first_flat + LONG_TAPS;
+    u_fec.invert_first[0] = word_total;
+    u_fec.invert_last[0] = last_word;
+    u_fec.invert_bits[0] = 2'b01;
+    u_fec.run_to(last_word);
+    u_fec.wait_words(last_word);
+    sova_tb.wait_ns(40.0);
+
+    expect_words(0, (hunt_windows[0] + 1) * WINDOW, last_word);
+    busiest = 0;
+    /* verilator unroll_disable */
+    for (int e = 1; e < 64; e++)
+      if (expect_error[0][1][e] > expect_error[0][1][busiest])
+        busiest = e;
+    $display("NOTE lane 0 LSB bank entry %0d expects %0d errors and %0d agreements", busiest,
+             expect_error[0][1][busiest], expect_agree[0][1][busiest]);
+    expect_true("the flat stream drives an error count past 12,288",
+                expect_error[0][1][busiest] >= 12288);
+    u_ahb.check("LSB error count past 12,288", counter_addr(1, busiest, 1'b1), 32'hFFFF_FFFF,
+                32'(expect_error[0][1][busiest]));
+    u_ahb.check("LSB agreement count beside it", counter_addr(1, busiest, 1'b0), 32'hFFFF_FFFF,
+                32'(expect_agree[0][1][busiest]));
+    /* verilator unroll_disable */
+    for (int e = 0; e < 64; e++)
+      if (expect_agree[0][0][e] >= 12288)
+        u_ahb.check("MSB agreement count past 12,288", counter_addr(0, e, 1'b0), 32'hFFFF_FFFF,
+                    32'(expect_agree[0][0][e]));
+  endtask
+
+  // ==========================================================================
+  // Far read index
+  // ==========================================================================
+
+  // Lane 1 idles while words stream in one endless hunt window, so its read
+  // index runs more than 16,384 taps ahead of the next tap and the lock
+  // holds the lag as far. Its first failed window with taps must jump to
+  // the next tap, after which the lock finds the words within a few windows.
+  localparam int FAR_WORDS = 16500;
+
+  task automatic far_index();
+    int start;
+
+    u_ahb.write(LOCK_WINDOW, 32'h0000_FFFF);
+    /* verilator unroll_disable */
+    for (int l = 0; l < LANES; l++)
+      u_fec.follow[l] = 1'b0;
+    u_fec.burst = 0;
+    u_fec.run_to(word_total + FAR_WORDS);
+    u_fec.wait_words(word_total + FAR_WORDS);
+    sova_tb.wait_ns(20.0);
+    u_ahb.check("LOCK_STATUS1 with the read index far ahead", LOCK_STATUS + 4, 32'h0000_0001, 0);
+
+    u_ahb.write(LOCK_WINDOW, 16);
+    u_ahb.write(LOCK_HUNT, 14);
+    u_ahb.write(LOCK_HOLD, 10);
+    start = (input_cycle(1) / BLOCK_CYCLES + 2) * BLOCK_CYCLES;
+    play_vector(1, scenario_id("full"), start);
+    u_fec.follow[1] = 1'b1;
+    u_fec.base[1] = tap_total[1] - word_total;
+    u_fec.latency[1] = 15.0;
+    u_fec.run_to(word_total + 1200);
+    u_resets.wait_lock(1, 1200);
   endtask
 
   // ==========================================================================

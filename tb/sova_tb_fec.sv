@@ -22,6 +22,9 @@ module sova_tb_fec
   int          base     [LANES];
   realtime     latency  [LANES];
   int          slip_at  [LANES];
+  int          invert_first [LANES];
+  int          invert_last  [LANES];
+  logic [1:0]  invert_bits  [LANES];
   int unsigned noise_state;
   int          back_to_back = 0;
   int          same_entry_pairs [LANES];
@@ -40,6 +43,9 @@ module sova_tb_fec
       base[l] = 0;
       latency[l] = 20.0;
       slip_at[l] = -1;
+      invert_first[l] = -1;
+      invert_last[l] = -1;
+      invert_bits[l] = 2'b00;
       same_entry_pairs[l] = 0;
     end
   end
@@ -92,6 +98,9 @@ module sova_tb_fec
           word_tap[l][word] = tap;
         end
       end
+      // injected errors
+      if (word >= invert_first[l] && word <= invert_last[l])
+        bits[2 * l +: 2] ^= invert_bits[l];
     end
     word_bits[word] = bits;
     word_time[word] = $realtime;

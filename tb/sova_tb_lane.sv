@@ -138,6 +138,8 @@ module sova_tb_lane
         levels = vector_truth[source_id[LANE]][offset];
       end else if (source_kind[LANE] == SOURCE_RANDOM)
         random_cycle(word, levels);
+      else if (source_kind[LANE] == SOURCE_FLAT)
+        word = {1'b1, {3{default_target(0)}}};
     end
     if (cycle >= 0) begin
       driven[LANE][cycle % MAX_CYCLES] = word;

@@ -20,7 +20,7 @@ package sova_tb_pkg;
   localparam int SCRATCH      = 4;
   localparam int MAX_CYCLES   = 32768;
   localparam int MAX_TAPS     = 32768;
-  localparam int MAX_WORDS    = 16384;
+  localparam int MAX_WORDS    = 32768;
   localparam int MAX_VECTOR   = 4096;
   localparam int DEPTH        = 8;
   localparam int HEAD         = 6;
@@ -278,6 +278,7 @@ package sova_tb_pkg;
   localparam int SOURCE_IDLE   = 0;
   localparam int SOURCE_VECTOR = 1;
   localparam int SOURCE_RANDOM = 2;
+  localparam int SOURCE_FLAT   = 3;
 
   int          source_kind   [LANES];
   int          source_id     [LANES];
@@ -355,6 +356,14 @@ package sova_tb_pkg;
     source_start[lane]  = start;
     source_end[lane]    = start + cycles;
     source_seed[lane]   = seed | 1;
+    vector_direct[lane] = 1'b0;
+  endfunction
+
+  // every symbol on the reset target of level 0 after level 0
+  function automatic void play_flat(int lane, int start, int cycles);
+    source_kind[lane]   = SOURCE_FLAT;
+    source_start[lane]  = start;
+    source_end[lane]    = start + cycles;
     vector_direct[lane] = 1'b0;
   endfunction
 

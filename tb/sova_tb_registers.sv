@@ -29,11 +29,19 @@ module sova_tb_registers;
         maps[vector_event[id][e][39:32] - SHADOW] = vector_event[id][e][15:0];
   endfunction
 
-  // steep maps that tell every segment apart from the reset maps
+  // Steep maps that tell every segment apart from the reset maps. In the
+  // lowest LSB segment, where most LSB reliabilities fall, levels 0 to 2 sit
+  // at 29 to 32, so the clamp at 31 is met from both sides, and level 3
+  // falls below zero.
   function automatic void steep_maps(int seed, output logic [15:0] maps [32]);
     /* verilator unroll_disable */
     for (int k = 0; k < 32; k++)
-      maps[k] = map_word((5 * k + 3 * seed) % 29 + 1, (7 * k + seed) % 13 - 4);
+      if (k == 28)
+        maps[k] = map_word(1, -4);
+      else if (k % 8 == 4)
+        maps[k] = map_word(30, 2 * ((k / 8) % 2));
+      else
+        maps[k] = map_word((5 * k + 3 * seed) % 29 + 1, (7 * k + seed) % 13 - 4);
   endfunction
 
   // ==========================================================================
@@ -41,7 +49,6 @@ module sova_tb_registers;
   // ==========================================================================
 
   task automatic config_run();
-    int          full;
     int          noisy;
     int          isi;
     int          clean;
@@ -53,7 +60,6 @@ module sova_tb_registers;
     realtime     second_done;
     realtime     first_done;
 
-    full  = scenario_id("full");
     noisy = scenario_id("noisy");
     isi   = scenario_id("targets");
     clean = scenario_id("clean");
@@ -61,7 +67,7 @@ module sova_tb_registers;
     precheck(clean);
     play_vector(0, noisy, 0);
     play_vector(1, clean, 0);
-    play_vector(2, full, 5 * BLOCK_CYCLES);
+    play_vector(2, noisy, 5 * BLOCK_CYCLES);
     play_vector(3, noisy, 2 * BLOCK_CYCLES);
     sova_tb.power_on_reset();
 
@@ -127,10 +133,15 @@ module sova_tb_registers;
       play_vector(1, isi, here);
     end
 
-    // lane 2: swap while traffic runs across the copy, then a swap of an
-    // unchanged shadow set that only the count shows
+    // lane 2: the noisy vector again, a swap while it runs across the copy,
+    // then a swap of an unchanged shadow set that only the count shows
     steep_maps(2, maps_a);
     sova_tb.load_maps(2, maps_a);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 32; k++)
+      u_ahb.check("ACTIVE before the swap", lane_reg(2, ACTIVE + k), 32'hFFFF_FFFF,
+                  32'(default_map(k)));
+    play_vector(2, noisy, (input_cycle(2) / BLOCK_CYCLES + 2) * BLOCK_CYCLES);
     sova_tb.request_swap(2);
     wait_swapped(2, 2000.0);
     sova_tb.request_swap(2);
@@ -353,10 +364,14 @@ module sova_tb_registers;
     play_vector(0, full, (input_cycle(0) / BLOCK_CYCLES + 2) * BLOCK_CYCLES);
     sova_tb.wait_output_cycle(0, source_start[0] + 300);
 
+    // a lock whose read index ran far ahead resynchronizes
+    u_calibration.far_index();
+
     expect_equal("ahb_irq at the end", ahb_irq_level(), 0);
     $display("CHECK ahb: reset values and fields of every core register and the lane registers,");
     $display("CHECK      unmapped and aliased addresses, ERROR for every other size, counters");
-    $display("CHECK      read-only, wait states, HOST_STATUS during each reset");
+    $display("CHECK      read-only, wait states, HOST_STATUS during each reset, a lock whose");
+    $display("CHECK      read index ran far ahead back in HOLD");
   endtask
 
   logic [31:0] unmapped [8] = '{32'h0000_002C, 32'h0000_0070, 32'h0000_00FC, 32'h0000_0100,

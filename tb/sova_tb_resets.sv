@@ -140,13 +140,17 @@ module sova_tb_resets;
     expect_equal($sformatf("lane %0d HOLD %s", lane, what), data[0], hold);
   endtask
 
+  // Words wait for taps, so the polls are bounded as well.
   task automatic wait_lock(int lane, int words);
     logic [31:0] data;
     int          limit;
+    int          polls;
     limit = word_total + words;
-    do
+    polls = 0;
+    do begin
       u_ahb.read(LOCK_STATUS + 4 * lane, data);
-    while (!data[0] && word_total < limit);
+      polls++;
+    end while (!data[0] && word_total < limit && polls < words / 4);
     expect_equal($sformatf("lane %0d back in HOLD within %0d words", lane, words), data[0], 1);
   endtask
 
