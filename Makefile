@@ -26,7 +26,10 @@ cases-check:
 	rm -rf $(BUILD)/cases
 	mkdir -p $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q tests/cases $(BUILD)/cases --exclude=README.rst
+	# every file the generator writes equals the committed one
+	status=0; for file in $(BUILD)/cases/*; do \
+	    cmp $$file tests/cases/$$(basename $$file) || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Unit harnesses and the top-level bench
@@ -51,16 +54,51 @@ bench:
 # ----------------------------------------------------------------------------
 
 check-rtl:
-	$(SIGNOFF) run signoff/sova_lane.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/sova_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/sova_lane.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/sova_top.toml --only lock,design,bench,mutants,coverage
 
 # The lane is judged on its placed database, the top on its netlist, which
 # needs the lane's views.
 early:
 	$(MAKE) lane-abstract-place
-	$(MAKE) top-synth
+	$(MAKE) top-synth TOP_VIEWS=$(CURDIR)/$(BUILD)/flow/sova_lane/abstract_place
 	$(SIGNOFF) run signoff/sova_lane.toml --early $(BUILD)/flow/sova_lane/place.odb
 	$(SIGNOFF) run signoff/sova_top.toml --early $(BUILD)/flow/sova_top/synth.v
+
+# ----------------------------------------------------------------------------
+# Full build and sign-off
+# ----------------------------------------------------------------------------
+
+# From an empty build folder: the lane to GDS and its views, the top to GDS,
+# signoff on each level, then the project's own post-layout checks. Every
+# step runs, and the target fails if any failed.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff:
+	rm -rf $(BUILD)/flow $(SIGNOFF_OUT)
+	$(MAKE) lane-abstract lane-clock
+	$(MAKE) top-final
+	$(MAKE) signoff-runs
+
+signoff-runs:
+	status=0; \
+	$(SIGNOFF) run signoff/sova_lane.toml --out $(SIGNOFF_OUT)/sova_lane || status=1; \
+	$(SIGNOFF) run signoff/sova_top.toml --out $(SIGNOFF_OUT)/sova_top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# What signoff does not measure: floorplan and chains, clock trees, cell
+# shares, flat timing, the four-state reset simulation and the scan flush.
+own-checks:
+	status=0; \
+	$(MAKE) floorplan-check LANE_CHECK_DB=6_final.odb || status=1; \
+	$(MAKE) floorplan-check-top TOP_CHECK_DB=6_final.odb || status=1; \
+	$(MAKE) clock-check || status=1; \
+	$(MAKE) cells-check || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	bash tests/reset/run.sh all || status=1; \
+	bash tests/scan/run.sh design || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Implementation flow

@@ -917,25 +917,41 @@ hclk       no cap                              no cap
 =========  ==================================  ===================================
 
 Two groups of registers take a scheduled offset. The table below gives the
-plan. The offsets are planned values, to be set by the clock-tree scripts,
-which are not yet built. Each offset lies within 120 ps of its clock's mean
-arrival, and after routing at SS each must be achieved within 20 ps of its
-plan.
+plan, which ``flow/skew_schedule.csv`` holds for the clock-tree scripts and the
+measuring script. Each offset is counted from the mean arrival of the
+registers of its clock that have none, lies within 120 ps of it, and after
+routing at SS must be achieved within 20 ps of its plan.
 
-======  =====================================  ==================  ================================
-clock   group                                  planned offset      path served
-======  =====================================  ==================  ================================
-lclkN   add-compare-select group B of every    early by X/2, X/2   group B to group A (compare,
-        slice of every lane                    at most 120 ps      select, register exchange)
-lclkN   add-compare-select group A of every    late by X/2         the same loop
+======  =====================================  ========  ================================
+clock   group                                  planned   path served
+======  =====================================  ========  ================================
+lclkN   add-compare-select group A of every    +20 ps    group B to group A (compare,
+        slice of every lane                              select, register exchange)
+lclkN   add-compare-select group B of every    -20 ps    the same loop
         slice of every lane
-cclk    ``rclk`` of every histogram bank and   early, at most      read data, forwarding, 32-bit
-        the bank's read-address registers      120 ps              increment, write data
-======  =====================================  ==================  ================================
+cclk    ``rclk`` of every histogram bank and   -30 ps    read data, forwarding, 32-bit
+        the bank's read-address registers                increment, write data
+======  =====================================  ========  ================================
 
-The split of X between the two groups keeps the lane's mean arrival nearly in
-place (section 11.5). A bank's ``rclk`` and ``wclk`` come from the same clock
-gate in the RTL, so the offset goes on the ``rclk`` branch after the gate.
+X is 40 ps. The trial placement left both halves of the loop more than 100 ps
+of setup slack with ideal clocks (group B to group A +111 ps, group A to group
+B +102 ps), so the offset is the smallest that the tree can set reliably, one
+buffer stage, and its cost in hold repair stays small. The histogram path had
+300 ps of slack at the same stage, and its offset is one stage of the bank's
+subtree.
+
+The tree is built in three steps. The SRAM clock pins are taken off their
+nets first, so that the tree builder does not put them on a tree of their own.
+Every clock gate with more than 48 registers is then cloned, one clone for each
+cluster of at most 24 nearby registers. Without the clones, the slices' gates
+(1,437 registers each) got subtrees several levels deeper than the row gates of
+the buffers, and the lane's placed-tree skew was 157 ps at SS; with them it was
+72 ps (runs ``lane-cts-1`` and ``lane-cts-2``). After the tree is built, each SRAM clock pin joins the leaf
+net of the nearest register that its gate clocks, the late groups get one
+delay buffer on each leaf net that they share, and the early groups move one
+level up their subtree, never above a clock gate. A bank's ``rclk`` and
+``wclk`` come from the same clock gate in the RTL, so the offset goes on the
+``rclk`` branch after the gate.
 
 12.6 IR drop
 ------------

@@ -54,6 +54,7 @@ export LAYER_PARASITICS_FILE := $(SOVA_FLOW_DIR)/scripts/set_rc.tcl
 
 # Lengths in um. The grids are the lcm of site and M5 pitch in x (0.054,
 # 0.048) and two rows in y, so a lane placed on them keeps its tracks.
+# The cclk core region reaches SOVA_CORE_WEST west of the SRAM rows.
 # Channels and the south band stay under the specification's 12 um and keep
 # 8.6 um of rows between halos. The gap in front of each SRAM's pins leaves
 # 4.3 um of rows there, room for the hold buffers its 50 ps inputs need.
@@ -68,6 +69,7 @@ export SOVA_CHANNEL          := 10.8
 export SOVA_SOUTH_BAND       := 10.8
 export SOVA_SRAM_GAP         := 6.48
 export SOVA_SRAM_EAST        := 21.6
+export SOVA_CORE_WEST        := 43.2
 
 # Top cells and SRAMs the lane outline is sized against: 16,000 cells at the
 # lane's mean of 0.149 um2 with scan flops (2,380 um2), plus 4 x 702.2 and

@@ -20,15 +20,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(FLOW_BUILD)/sova_lane \
             $(if $(LANE_JSON),SOVA_DESIGN_JSON=$(abspath $(LANE_JSON)))
 TOP_FLOW  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(FLOW_BUILD)/sova_top \
-            $(if $(TOP_JSON),SOVA_DESIGN_JSON=$(abspath $(TOP_JSON)))
+            SOVA_LANE_VIEWS=$(TOP_VIEWS) SOVA_LANE_CLOCK=$(LANE_CLOCK) $(if $(TOP_JSON),SOVA_DESIGN_JSON=$(abspath $(TOP_JSON)))
 
 LANE_RESULTS  := $(FLOW_BUILD)/sova_lane/results/asap7/sova_lane/base
 TOP_RESULTS   := $(FLOW_BUILD)/sova_top/results/asap7/sova_top/base
 LANE_ABSTRACT := $(FLOW_BUILD)/sova_lane/abstract
 LANE_PLACED   := $(FLOW_BUILD)/sova_lane/abstract_place
+LANE_CLOCK    := $(FLOW_BUILD)/sova_lane/clock_tree.txt
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-abstract-place lane-views \
-        top-synth top-floorplan top-place top-cts top-route top-final sdc-check flow-ci floorplan-check floorplan-check-top
+# The top is built on the routed lane's views. The flow redoes every top
+# stage when they change, since the views are inputs of its synthesis. CI's
+# early checks build the top's netlist on the placed lane's views instead.
+TOP_VIEWS ?= $(LANE_ABSTRACT)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-abstract-place lane-views lane-clock \
+        top-synth top-floorplan top-place top-cts top-route top-final sdc-check flow-ci floorplan-check floorplan-check-top \
+        clock-check cells-check flat-timing
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -57,14 +64,22 @@ lane-final: lane-route
 	ln -sf $(LANE_RESULTS)/6_final.gds $(FLOW_BUILD)/sova_lane/final.gds
 
 # Views of the lane, one corner a session, from the SDC without its driving
-# cell. The placed lane's views serve the top's synthesis, floorplan and
-# placement, which need only its outline and pins; the top's tree and
-# everything after it use the routed lane's.
+# cell
 lane-abstract-place: lane-place
 	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=3_place LANE_VIEW_DIR=$(LANE_PLACED)
 
 lane-abstract: lane-final
 	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=6_final LANE_VIEW_DIR=$(LANE_ABSTRACT)
+
+# The lane's routed clock tree, measured for its figures file, which the
+# top's tree reads. The build goes on when a limit is missed, since make
+# signoff judges the same measurement again, but not without the file.
+lane-clock: lane-final
+	rm -f $(LANE_CLOCK)
+	-$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
+	    SOVA_CHECK_DB=6_final.odb SOVA_LANE_CLOCK=$(LANE_CLOCK) \
+	    $(if $(wildcard $(LANE_RESULTS)/6_final.spef),SOVA_SPEF=$(LANE_RESULTS)/6_final.spef)
+	test -f $(LANE_CLOCK)
 
 lane-views:
 	mkdir -p $(LANE_VIEW_DIR)
@@ -79,28 +94,26 @@ lane-views:
 # ----------------------------------------------------------------------------
 
 top-synth:
-	test -f $(LANE_PLACED)/sova_lane.lef || { echo "top-synth: run lane-abstract-place first"; exit 1; }
-	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_PLACED) synth
+	test -f $(TOP_VIEWS)/sova_lane_fast.lib || { echo "top-synth: no lane views in $(TOP_VIEWS)"; exit 1; }
+	$(TOP_FLOW) synth
 	ln -sf $(TOP_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/sova_top/synth.v
 
 top-floorplan: top-synth
-	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_PLACED) floorplan
+	$(TOP_FLOW) floorplan
 
 top-place: top-floorplan
-	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_PLACED) place
+	$(TOP_FLOW) place
 	ln -sf $(TOP_RESULTS)/3_place.odb $(FLOW_BUILD)/sova_top/place.odb
 
-# From the tree on, the routed lane's views; its LEF is the placed one's.
-top-cts:
-	test -f $(LANE_ABSTRACT)/sova_lane_fast.lib || { echo "top-cts: run lane-abstract first"; exit 1; }
-	cmp $(LANE_PLACED)/sova_lane.lef $(LANE_ABSTRACT)/sova_lane.lef
-	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) cts
+top-cts: top-place
+	test -f $(LANE_CLOCK) || { echo "top-cts: run lane-clock first"; exit 1; }
+	$(TOP_FLOW) cts
 
 top-route: top-cts
-	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) route
+	$(TOP_FLOW) route
 
 top-final: top-route
-	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) finish
+	$(TOP_FLOW) finish
 	ln -sf $(TOP_RESULTS)/6_final.odb $(FLOW_BUILD)/sova_top/final.odb
 	ln -sf $(TOP_RESULTS)/6_final.gds $(FLOW_BUILD)/sova_top/final.gds
 
@@ -130,5 +143,35 @@ floorplan-check:
 	    RUN_LOG_NAME_STEM=check_floorplan SOVA_CHECK_DB=$(or $(LANE_CHECK_DB),3_3_place_gp.odb)
 
 floorplan-check-top:
-	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_floorplan SOVA_CHECK_DB=$(or $(TOP_CHECK_DB),3_place.odb)
+
+# Clock trees at SS after routing, with sign-off's extracted wires
+clock-check:
+	status=0; \
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
+	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/sova_lane/parasitics/slow.spef \
+	    SOVA_LANE_CLOCK=$(LANE_CLOCK) || status=1; \
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
+	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/sova_top/parasitics/slow.spef || status=1; \
+	exit $$status
+
+# SLVT and hold-buffer shares of each level
+cells-check:
+	status=0; \
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_cells.tcl RUN_LOG_NAME_STEM=check_cells \
+	    SOVA_CHECK_DB=6_final.odb || status=1; \
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_cells.tcl RUN_LOG_NAME_STEM=check_cells \
+	    SOVA_CHECK_DB=6_final.odb || status=1; \
+	exit $$status
+
+# Lanes and top timed flat, each mode at each corner in a session of its own
+flat-timing:
+	status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(SIGNOFF_OUT)/sova_top FLAT_LANE=$(SIGNOFF_OUT)/sova_lane \
+	            sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	    done; \
+	done; \
+	exit $$status

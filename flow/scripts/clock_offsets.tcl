@@ -37,7 +37,7 @@ if {[info exists ::sova_sram_clocks]} {
             if {![[$other getMaster] isSequential] || [[$other getMaster] isBlock]} {
                 continue
             }
-            if {![string match "$prefix/*" [$other getName]]} {
+            if {[string first "$prefix/" [$other getName]] != 0} {
                 continue
             }
             set clock [$other findITerm CLK]
@@ -57,6 +57,14 @@ if {[info exists ::sova_sram_clocks]} {
         [$inst findITerm $pin_name] connect $best
     }
     utl::info FLW 923 "[llength $::sova_sram_clocks] SRAM clock pins joined to leaf nets."
+}
+
+# ----------------------------------------------------------------------------
+# Lane clocks
+# ----------------------------------------------------------------------------
+
+if {[$block findInst u_lane0] ne "NULL"} {
+    source $::env(SOVA_FLOW_DIR)/scripts/lane_clock.tcl
 }
 
 # ----------------------------------------------------------------------------

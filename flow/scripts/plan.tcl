@@ -263,3 +263,40 @@ proc sram_west {block} {
     }
     return $west
 }
+
+# ----------------------------------------------------------------------------
+# Clock domain of a cell
+# ----------------------------------------------------------------------------
+
+# Follows the clock pin back through clock gates and buffers to a port.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input ""
+        foreach name {CLK A} {
+            set iterm [$driver findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+                break
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set net $input
+    }
+    return ""
+}

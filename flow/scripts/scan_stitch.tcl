@@ -9,41 +9,11 @@ source $::env(SOVA_FLOW_DIR)/scripts/plan.tcl
 
 set block [ord::get_db_block]
 
-# ----------------------------------------------------------------------------
-# Clock domain of a flop
-# ----------------------------------------------------------------------------
-
-# Follows the clock pin back through clock gates and buffers to a port.
-proc clock_root {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set input ""
-        foreach name {CLK A} {
-            set iterm [$driver findITerm $name]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                set input [$iterm getNet]
-                break
-            }
-        }
-        if {$input eq ""} {
-            return ""
-        }
-        set net $input
+# Registers held firm through global placement are free again.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
     }
-    return ""
 }
 
 proc is_scan_flop {inst} {

@@ -42,8 +42,23 @@ export POST_FLOORPLAN_TCL  := $(SOVA_FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL := $(SOVA_FLOW_DIR)/scripts/top_macros.tcl
 export PDN_TCL             := $(SOVA_FLOW_DIR)/scripts/top_pdn.tcl
 
+# The lane interfaces' cclk and hclk registers are set in the core before
+# global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL := $(SOVA_FLOW_DIR)/scripts/top_fence.tcl
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MAX_ROUTING_LAYER := M7
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder's own balancing against the lane's insertion delay built
+# chains of twenty buffers on every lclkN branch and the lane pin alike, so it
+# is left out, and lane_clock.tcl balances the lane's registers after the
+# tree (the lane's reference arrival comes from its clock-tree measurement).
+export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

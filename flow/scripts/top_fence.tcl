@@ -1,0 +1,48 @@
+# ============================================================================
+# top_fence.tcl : interface cclk and hclk registers in the core
+# ============================================================================
+
+# The cclk tree must stay within 350 ps, which a tree spanning the die does
+# not meet. The core's own cells gather round its SRAMs unaided, but the
+# lane interfaces' cclk and hclk registers were placed beside their lanes, so
+# those are set in a block at the west end of the core, firm while global
+# placement pulls their logic after them, and free again for legalization.
+# A region did the same job but stopped the timing-driven placer
+# (RSZ-2008) and left the legalizer unable to fill the SRAM gaps (DPL-0017).
+source $::env(SOVA_FLOW_DIR)/scripts/plan.tcl
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+set lanes_top 0.0
+foreach name [lane_insts $block] {
+    set lanes_top [expr {max($lanes_top, [um [[[$block findInst $name] getBBox] yMax]])}]
+}
+set x0 [expr {[sram_west $block] - [plan_get SOVA_CORE_WEST]}]
+set y0 [expr {$lanes_top + [plan_get SOVA_CHANNEL]}]
+
+set members {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match u_lane_if* [$inst getName]] || ![$master isSequential]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [clock_root [$clock getNet]] in {cclk hclk}} {
+        lappend members $inst
+    }
+}
+
+# Rows of 20 cells, 24 sites apart, every second placement row
+set units [$block getDbUnitsPerMicron]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+    set x [expr {round(($x0 + ($index % 20) * 24 * 0.054) * $units)}]
+    set y [expr {round(($y0 + ($index / 20) * 2 * 0.27) * $units)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+}
+set ::sova_core_registers [lmap inst $members {$inst getName}]
+utl::info FLW 931 [format "%d lane-interface registers on cclk and hclk set firm from %.1f %.1f um." \
+    [llength $members] $x0 $y0]
