@@ -76,8 +76,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 signoff:
 	rm -rf $(BUILD)/flow $(SIGNOFF_OUT)
-	$(MAKE) lane-abstract lane-clock
-	$(MAKE) top-final
+	$(MAKE) lane-abstract-cts lane-clock
+	$(MAKE) top-final lane-abstract
 	$(MAKE) signoff-runs
 
 signoff-runs:

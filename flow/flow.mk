@@ -26,14 +26,18 @@ LANE_RESULTS  := $(FLOW_BUILD)/sova_lane/results/asap7/sova_lane/base
 TOP_RESULTS   := $(FLOW_BUILD)/sova_top/results/asap7/sova_top/base
 LANE_ABSTRACT := $(FLOW_BUILD)/sova_lane/abstract
 LANE_PLACED   := $(FLOW_BUILD)/sova_lane/abstract_place
-LANE_CLOCK    := $(FLOW_BUILD)/sova_lane/clock_tree.txt
+LANE_TREE     := $(FLOW_BUILD)/sova_lane/abstract_cts
+LANE_CLOCK    := $(FLOW_BUILD)/sova_lane/clock_tree_cts.txt
 
-# The top is built on the routed lane's views. The flow redoes every top
-# stage when they change, since the views are inputs of its synthesis. CI's
-# early checks build the top's netlist on the placed lane's views instead.
-TOP_VIEWS ?= $(LANE_ABSTRACT)
+# The top is built on the views of the lane's clock-tree database, so that
+# it can be placed and routed while the lane routes. Its pins and outline
+# are the routed lane's, and sign-off times the top on the routed lane's
+# views. The flow redoes every top stage when the views change, since they
+# are inputs of its synthesis. CI's early checks build the top's netlist on
+# the placed lane's views instead.
+TOP_VIEWS ?= $(LANE_TREE)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-abstract-place lane-views lane-clock \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-abstract-place lane-views lane-clock lane-abstract-cts \
         top-synth top-floorplan top-place top-cts top-route top-final sdc-check flow-ci floorplan-check floorplan-check-top \
         clock-check cells-check flat-timing
 
@@ -68,17 +72,19 @@ lane-final: lane-route
 lane-abstract-place: lane-place
 	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=3_place LANE_VIEW_DIR=$(LANE_PLACED)
 
+lane-abstract-cts: lane-cts
+	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=4_cts LANE_VIEW_DIR=$(LANE_TREE)
+
 lane-abstract: lane-final
 	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=6_final LANE_VIEW_DIR=$(LANE_ABSTRACT)
 
-# The lane's routed clock tree, measured for its figures file, which the
-# top's tree reads. The build goes on when a limit is missed, since make
-# signoff judges the same measurement again, but not without the file.
-lane-clock: lane-final
+# The lane's tree, measured for its figures file, which the top's tree
+# reads. The build goes on when a limit is missed, since make signoff judges
+# the routed lane's tree again, but not without the file.
+lane-clock: lane-cts
 	rm -f $(LANE_CLOCK)
-	-$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
-	    SOVA_CHECK_DB=6_final.odb SOVA_LANE_CLOCK=$(LANE_CLOCK) \
-	    $(if $(wildcard $(LANE_RESULTS)/6_final.spef),SOVA_SPEF=$(LANE_RESULTS)/6_final.spef)
+	-$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_cts \
+	    SOVA_CHECK_DB=4_cts.odb SOVA_LANE_CLOCK=$(LANE_CLOCK)
 	test -f $(LANE_CLOCK)
 
 lane-views:
@@ -151,9 +157,10 @@ clock-check:
 	status=0; \
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
 	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/sova_lane/parasitics/slow.spef \
-	    SOVA_LANE_CLOCK=$(LANE_CLOCK) || status=1; \
+	    SOVA_LANE_CLOCK=$(FLOW_BUILD)/sova_lane/clock_tree_final.txt || status=1; \
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
-	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/sova_top/parasitics/slow.spef || status=1; \
+	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/sova_top/parasitics/slow.spef \
+	    SOVA_LANE_CLOCK=$(FLOW_BUILD)/sova_lane/clock_tree_final.txt || status=1; \
 	exit $$status
 
 # SLVT and hold-buffer shares of each level
