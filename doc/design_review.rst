@@ -32,7 +32,7 @@ it. A cover marked "planned" does not exist yet.
      - Every top port is registered at the top. The lane is single-clock, and
        every crossing and synchronizer is at the top.
      - top sign-off timing in ``func`` at SS and FF on ``smp*`` and ``llr*``;
-       flat timing script (planned)
+       flat timing script ``scripts/flat_timing.tcl`` (``make flat-timing``)
    * - R2
      - serious
      - A ``cclk`` core spread over the die puts the west banks about 400 um from
@@ -40,14 +40,16 @@ it. A cover marked "planned" does not exist yet.
        then breaks the 350 ps cap.
      - The core is compact in the east of the strip. The histogram path takes
        an early offset on ``rclk`` and the read-address registers.
-     - top floorplan check on top-place-2; insertion and offset script after
-       the tree (planned)
+     - top floorplan check; ``scripts/check_clock_tree.tcl`` on the top
+       after the tree (runs ``top-cts-1``, 705 ps, and ``top-cts-2``, 456 ps;
+       still over the cap, open)
    * - R3
      - moderate
      - An offset on one add-compare-select group (about 17% of the lane's
        flops) moves the lane's mean arrival by about 20 ps.
      - The offset is split as +X/2 and -X/2 between the two groups.
-     - lane sign-off check ``clocks``; offset script (planned)
+     - lane sign-off check ``clocks``; ``scripts/check_clock_tree.tcl``
+       (run ``lane-cts-2``: -20.8 and +32.0 ps against -20 and +20 ps)
    * - R4
      - moderate
      - Storage of about 15,000 flops plus hold multiplexers puts the lane at
@@ -70,8 +72,9 @@ it. A cover marked "planned" does not exist yet.
        contents, and the lock could read delay-line words never written.
      - Both halves of every bank are cleared before counting. The lock uses only
        taps written since the reset.
-     - gate-level runs from random and all-ones starts; four-state reset
-       simulation (planned); bench run ``calibration``
+     - sign-off check ``gatesim`` (random and all-ones starts); four-state
+       reset simulation ``tests/reset`` on the RTL and the synthesized netlist;
+       bench run ``calibration``
    * - R7
      - serious
      - Hold ends only after N failed windows, all counted at the wrong offset,
@@ -90,7 +93,7 @@ it. A cover marked "planned" does not exist yet.
      - With only ``scan_en`` on a gate's SE pin, a synchronous reset does not
        reach registers behind a closed gate.
      - Every gate's enable is ORed with its domain's reset.
-     - gate-level runs from random starts; four-state reset simulation (planned)
+     - sign-off check ``gatesim``; four-state reset simulation ``tests/reset``
    * - R10
      - moderate
      - Maps and bins keyed by the previous symbol disagree with the 16-bit tap,
@@ -121,7 +124,8 @@ it. A cover marked "planned" does not exist yet.
        retired epoch's false errors are fitted.
      - Validation of the retired epoch runs until the second window that ends
        after the boundary.
-     - bench run ``slip``
+     - bench run ``slip`` (a slip in the second window after the boundary
+       leaves the lane unfitted)
    * - S4
      - serious
      - A host access to a lane register while ``cclk`` is in reset is lost on its

@@ -940,18 +940,27 @@ buffer stage, and its cost in hold repair stays small. The histogram path had
 300 ps of slack at the same stage, and its offset is one stage of the bank's
 subtree.
 
-The tree is built in three steps. The SRAM clock pins are taken off their
-nets first, so that the tree builder does not put them on a tree of their own.
-Every clock gate with more than 48 registers is then cloned, one clone for each
+The tree is built in three steps. The SRAM clock pins are taken off their nets
+first, so that the tree builder does not put them on a tree of their own. Every
+clock gate with more than 48 registers is then cloned, one clone for each
 cluster of at most 24 nearby registers. Without the clones, the slices' gates
 (1,437 registers each) got subtrees several levels deeper than the row gates of
 the buffers, and the lane's placed-tree skew was 157 ps at SS; with them it was
-72 ps (runs ``lane-cts-1`` and ``lane-cts-2``). After the tree is built, each SRAM clock pin joins the leaf
-net of the nearest register that its gate clocks, the late groups get one
-delay buffer on each leaf net that they share, and the early groups move one
-level up their subtree, never above a clock gate. A bank's ``rclk`` and
-``wclk`` come from the same clock gate in the RTL, so the offset goes on the
-``rclk`` branch after the gate.
+80.8 ps (runs ``lane-cts-1`` and ``lane-cts-2``). After the tree is built, each
+SRAM clock pin joins the leaf net of the nearest register that its gate clocks,
+the late groups get one delay buffer on each leaf net that they share, and the
+early groups move one level up their subtree, never above a clock gate. A
+bank's ``rclk`` and ``wclk`` come from the same clock gate in the RTL, so the
+offset goes on the ``rclk`` branch after the gate.
+
+At the top, each lane's ``lclk`` pin is joined straight to its port after the
+tree is built, and the top's ``lclkN`` registers are put behind a chain of
+buffers until their mean arrival equals the lane pin's plus the mean arrival
+inside the lane, as the lane's own clock measurement gives it. The tree
+builder's balancing against the lane's view is not used, because it built
+twenty-buffer chains on every branch (run ``top-cts-1``). The lane interfaces'
+``cclk`` and ``hclk`` registers are set at the west end of the core before
+global placement, so that the ``cclk`` tree stays in the core.
 
 12.6 IR drop
 ------------
@@ -992,16 +1001,29 @@ hclk        1       ``scan_host_in``, ``scan_host_out``     the host side's flop
 ==========  ======  ======================================  ============================
 
 The four chains of a lane pass through its ``scan_in`` and ``scan_out`` pins,
-and the registers of the top on ``lclkN`` join the chains of lane N at the top.
-The lane has 16,098 scan flops (run ``lane-place-1``), about 4,025 per chain
-before the top's registers are added, and a chain load takes about 40 us at the
-shift clock of 100 MHz.
+and the registers of the top on ``lclkN`` join the chains of lane N at the top,
+ahead of the lane. Chains are stitched after global placement. The flops of
+each domain are cut into strips of equal count from west to east, one strip a
+chain, and each strip is walked north in its west half and back south in its
+east half, row band by row band. The walk visits the latest scheduled group
+first and the earliest last (section 12.5), so that a shift into a later clock
+happens once a strip. The table below gives the lengths of the stitched
+netlists (runs ``lane-cts-2`` and ``top-cts-2``).
 
-Synchronizer flops are kept out of the chains. The two flops of each reset
-synchronizer have an asynchronous reset and no scan twin, so the flow leaves
-them as they are (12 at the top, run ``top-place-2``). The flops of the two-flop
-synchronizers on the crossings are scan flops in the current netlist and must
-be left out when the chains are stitched. The top has 5,146 scan flops.
+===============  ===============================  ====================
+domain           chain lengths (flops)            shift at 100 MHz
+===============  ===============================  ====================
+lane ``lclk``    4,024, 4,025, 4,024, 4,025       40.3 us
+top ``lclkN``    66 or 67 ahead of each lane      40.9 us with the lane
+                 chain
+``cclk``         942, 942, 942, 943               9.4 us
+``hclk``         137                              1.4 us
+===============  ===============================  ====================
+
+Synchronizer flops, every instance named ``*_sync`` (120 at the top, none in
+the lane), are kept out of the chains, and keep their scan input on their data
+input. The two flops of each reset synchronizer have an asynchronous reset and
+no scan twin (12 at the top).
 
 Flops become scan flops after the floorplan, and until the chains are stitched
 each scan input is tied to its flop's data input. The lane's ``scan_out`` is
