@@ -53,10 +53,46 @@ hold buffers (area share)      8,064 (11.7%)   3,056 (4.7%)
 setup WNS cclk / lclk0 (ps)    -0.8 / +7.2     -0.2 / -273.6
 =============================  ==============  ==============
 
-The lclkN registers are now later than their target without any chain (lane
-0: 619 ps against 425 ps), because the tree's trunk runs from the south pin to
-a root at the registers' centre north of the pin, through three repeaters
-(226 ps), and then fans out over the lane's height. The worst lclk0 setup
-path ends at the lane's ``scan_in`` pin from the last interface register of
-its chain. The cclk tree is still 106 ps over its cap. Both are open and are
-taken up in the routed top's record.
+The lclkN registers were later than their target without any chain (lane
+0: 619 ps against 425 ps). After global routing the clock-tree script showed
+why: lane 0's tap FIFO write side and channel lane side (299 registers) had
+followed the firm cclk registers east to x = 502 to 537 um, while lane 0
+stands at x = 2 to 168 um, so its tree spanned the die:
+
+.. code-block:: text
+
+   FAIL  lclk0 insertion 827.0 ps, limit 560 ps (281 sinks, u_lane0/lclk at 50.9 ps)
+   FAIL  lclk0 skew 445.9 ps with offsets excluded, limit 100 ps
+   FAIL  cclk insertion 426.2 ps, limit 350 ps (3836 sinks)
+
+top-cts-3: lane registers on the lane's north edge
+==================================================
+
+Each lane's interface registers on its own clock, other than the sample and
+LLR registers, are now set firm in a band along the lane's north edge before
+global placement (217 a lane), where the plan puts them.
+
+=============================  ==============  ==============
+figure                         top-cts-2       top-cts-3
+=============================  ==============  ==============
+lclk0 insertion (ps)           827.0 (grt)     542.9
+lclk0..3 skew (ps)             243 to 446      161 to 309
+cclk insertion (ps)            426.2 (grt)     446.7
+cclk skew (ps)                 159.3 (grt)     168.4
+hist_read offset, plan -30     +1.6 (grt)      +0.2
+setup WNS cclk / lclk0 (ps)    -0.2 / -273.6   +1.1 / +144.9
+hold buffers inserted          6,309           6,010
+hold-buffer area share         n/m             9.11%
+SLVT share                     n/m             17.24%
+=============================  ==============  ==============
+
+Figures are those of ``scripts/check_clock_tree.tcl`` (placement parasitics on
+``4_cts``, global-route estimates where marked) ``scripts/check_cells.tcl`` and of the flow's own report. The lane's
+``4_cts`` gave 3.42% of hold-buffer area and 16.29% SLVT in the same check.
+The lclkN insertion now meets its cap. The skew of lclkN counts the lane's
+own registers together with the top's, which still spread over about 300 ps.
+The cclk tree misses its cap by 97 ps and its skew by 88 ps, because each
+bank's gate clones still get two levels of subtree under five levels of trunk,
+and the early offset of the histogram read side is not achieved: its one level
+up the subtree only brings it back to the mean of a wide spread. These misses
+stay open.

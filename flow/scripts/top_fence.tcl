@@ -43,6 +43,41 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     $inst setPlacementStatus FIRM
     incr index
 }
-set ::sova_core_registers [lmap inst $members {$inst getName}]
 utl::info FLW 931 [format "%d lane-interface registers on cclk and hclk set firm from %.1f %.1f um." \
     [llength $members] $x0 $y0]
+
+# The same interfaces' lclkN registers followed them east, and lane 0's
+# tree then spanned the die (827 ps from the pin). The tap FIFO's write side,
+# the channel's lane side and the reset delay of each lane are set in a band
+# along the lane's north edge, where the plan puts them; the sample and LLR
+# registers find their ports unaided.
+foreach lane [lane_insts $block] {
+    set n [string index $lane end]
+    set box [[$block findInst $lane] getBBox]
+    set x0 [expr {[um [$box xMin]] + 2.0}]
+    set y0 [expr {[um [$box yMax]] + 1.08}]
+    set across [expr {int(([um [$box xMax]] - [um [$box xMin]] - 4.0) / (24 * 0.054))}]
+    set members {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match u_lane_if$n/* $name] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        if {[string match */llr_* $name] || [string match */lane_smp_* $name] || [string match *_sync/* $name]} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [clock_root [$clock getNet]] eq "lclk$n"} {
+            lappend members $inst
+        }
+    }
+    set index 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+        set x [expr {round(($x0 + ($index % $across) * 24 * 0.054) * $units)}]
+        set y [expr {round(($y0 + ($index / $across) * 2 * 0.27) * $units)}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+    utl::info FLW 933 [format "%d lane %s interface registers set firm along its north edge." [llength $members] $n]
+}

@@ -15,40 +15,57 @@ partition `sova_lane` is hardened once and placed four times under the top
 
 ![Top after trial placement: four lanes on the south edge, the cclk core with its macros in the east](runs/img/top_place.png)
 
-**Status: not signed off.** Both levels are placed at full size as a trial.
-No clock tree, routing, GDS or full sign-off run exists yet. RTL is not frozen.
+**Status: not signed off.** Both levels are built at full size through the
+clock tree, with scan chains stitched by domain and the skew schedule applied.
+The lane's routing and GDS, the top's routing and GDS, and the full sign-off
+runs of both levels are not complete; see the open items. The RTL is frozen
+at commit c9c5a29.
 
 ## Targets and measured results
 
 The table gives the specification's targets against what has been measured,
-with the run that measured it (records in `runs/`).
+with the run that measured it (records in `runs/`) and the commit it ran on.
+Figures at the clock-tree stage use placement parasitics; none is from a
+routed or signed-off layout yet.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| LLRs per lane cycle | at least 6 | 6.000 | bench `test=workload`, sign-off bench check |
-| LLR latency | at most 190 cycles | 150 cycles (D = 8) | bench `test=workload` |
-| lane cells (planned 26,000, ceiling 52,000) | 1.5 x ceiling in synthesis | 81,657 (D = 8), 87,299 (D = 10) | lane-first-synthesis |
-| lane utilization | 54% | 53.1% after placement | lane-place-1 |
-| top utilization | 52% | 52.16% | top-place-2 |
-| lane WNS at SS, placement, ideal clocks | about -44 ps or better | +28.5 ps | lane-place-1 |
-| top WNS at SS, placement, ideal clocks | cclk -50, lclkN -44, hclk -200 ps or better | cclk -12.9, lclkN +155.3, hclk +1416.2 ps | top-place-3 |
-| SLVT share | at most 32% | 18.5% lane, 21.8% top | lane-place-1, top-place-2 |
-| mutants | 26 of 30 and 14 of 20 | passed on both levels (4 lane, 8 top survivors) | top-mutants |
-| outline | about 2.5:1 | 698.5 x 284.6 um (2.45) | top-place-2 |
-| routing layers | M1-M6 lane, M1-M7 top | set in the flow; not routed | |
-| insertion, skew, offsets, hold, IR drop | see the specification | not measured | |
-
-top-place-2 was run on a top netlist that carried a delay-line fault which
-only the synthesized netlist shows (`runs/top-mutants.rst`); top-place-3 is the
-same flow on the fixed RTL.
+| LLRs per lane cycle | at least 6 | 6.000 | bench `test=workload`, 7631ace |
+| LLR latency | at most 190 cycles | 150 cycles (D = 8) | bench `test=workload`, 7631ace |
+| lane cells (planned 26,000) | 1.5 x 52,000 in synthesis | 81,657 (D = 8), 87,299 (D = 10) | lane-first-synthesis |
+| lane utilization | 54% | 53.13% at global placement | lane-cts-2, c9c5a29 |
+| top utilization | 52% | 51.94% after the scan swap | top-cts-3, c1d2a04 |
+| outline | about 2.5:1 | 698.5 x 284.6 um (2.45) | top-cts-3 |
+| lane WNS, SS, after tree | about -44 ps or better | +0.2 ps | lane-cts-2, c9c5a29 |
+| top WNS, SS, after tree | cclk -50, lclkN -44, hclk -200 ps | cclk +1.1, lclkN +117.2 to +191.2, hclk +1313 ps | top-cts-3 |
+| lclk insertion, lane | 560 ps from the top pin | 430.9 ps in the lane | lane-cts-2 |
+| lclkN insertion, top pin to lane registers | at most 560 ps | 479.7 to 548.0 ps | top-cts-3 |
+| lclk skew, offsets excluded | at most 100 ps | 80.8 ps in the lane; 161 to 309 ps at the top | lane-cts-2, top-cts-3 |
+| cclk insertion / skew | 350 / 80 ps | 446.7 / 168.4 ps (open) | top-cts-3 |
+| ACS offsets, -20 / +20 ps | within 20 ps | -20.8 / +32.0 ps | lane-cts-2 |
+| histogram read offset, -30 ps | within 20 ps | +0.2 ps (open) | top-cts-3 |
+| hold-buffer share | under 8% of cell area | lane 3.42%, top 9.11% (open) | lane-cts-2, top-cts-3 |
+| SLVT share | at most 32% | lane 16.29%, top 17.24% | lane-cts-2, top-cts-3 |
+| mutants | 26 of 30 and 14 of 20 | top 28/30 and 19/20, lane 28/30 and 19/20 | sign-off mutants, 7631ace |
+| coverage | 90% of lines and branches | top 98.9% / 97.9%, lane 100% / 100% | sign-off coverage, 7631ace |
+| four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | `tests/reset`, 8c554e0 |
+| scan flush | every chain | pass on both levels' tree-stage netlists | `tests/scan`, 8c554e0 |
+| routing, DRC, LVS, IR drop, sign-off timing | see the specification | not measured yet | |
 
 ## Open items
 
-- Surviving mutants (4 in the lane's run, 8 in the top's) need better tests.
-- `cclk` misses by 12.9 ps at placement (top-place-3).
-- Clock trees with the scheduled offsets, scan stitching, routing, GDS, hand-off
-  views and the full sign-off of both levels (including gate-level simulation).
-- The lane is above its planned size; the specification records the measured one.
+- The lane's detailed routing had not converged when this record was written,
+  and the top was not routed; no GDS or full `signoff` run exists, so nothing
+  is listed in `signoff/pending` yet.
+- The top's cclk tree misses its insertion and skew caps and the early offset
+  of the histogram read side; the top's lclkN skew counts the lane's registers
+  with the top's and misses 100 ps (`runs/top-cts.rst`).
+- The top's hold buffers are 9.11% of its cell area after the tree, over the
+  8% budget; most repair paths between the lane and the top's interface
+  registers, whose clocks still differ by the lclkN skew.
+- The lane's late ACS group sits 12 ps from its plan, within its tolerance.
+- The lane is above its planned size; the specification records the measured
+  one.
 
 ## Layout
 
@@ -79,8 +96,20 @@ OpenROAD-flow-scripts supplies cells and the `fakeram_256x64` and
 
 It runs the model self-test, checks the committed vectors against the
 generator, runs the lane, core and interface harnesses, runs
-`signoff run --only lock,design,bench,mutants` on both levels, takes the lane
-through global placement and judges it (`flow-ci`), checks the floorplan, and
-runs `signoff run --early` on the placed lane and the synthesized top. A clean
-clone took 36 minutes on this machine, most of it in the mutant runs and the
-lane's placement. `make signoff` (the full rebuild and sign-off) is not written yet.
+`signoff run --only lock,design,bench,mutants,coverage` on both levels, takes
+the lane through global placement and judges it (`flow-ci`), checks the
+floorplan and scan chains, and runs `signoff run --early` on the placed lane
+and the synthesized top. A clean clone took 36 minutes on this machine before
+coverage joined; the steps other than the sign-off runs took 20 minutes with 4
+threads on commit 8169e1d.
+
+`make signoff` empties `build/flow` and `build/signoff`, takes the lane to GDS
+and its views, the top to GDS on the lane's tree-stage views, runs `signoff` on
+both levels and then the project's own checks (`own-checks`: floorplan and
+chains, clock trees, SLVT and hold-buffer shares, flat timing, the four-state
+reset simulation and the scan flush). It takes hours and runs outside CI.
+
+## RTL freeze
+
+The RTL is frozen at commit c9c5a29. After it, an RTL change needs a reason
+from a report, a review finding or a failing test, recorded with the change.
