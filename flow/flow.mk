@@ -39,7 +39,7 @@ TOP_VIEWS ?= $(LANE_TREE)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane-abstract-place lane-views lane-clock lane-abstract-cts \
         top-synth top-floorplan top-place top-cts top-route top-final sdc-check flow-ci floorplan-check floorplan-check-top \
-        clock-check cells-check flat-timing
+        clock-check cells-check flat-timing pictures
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -182,3 +182,14 @@ flat-timing:
 	    done; \
 	done; \
 	exit $$status
+
+# Layout pictures for the run records, from a stage's database by DEF
+PICTURE_STAGE ?= 6_final
+pictures:
+	mkdir -p $(FLOW_BUILD)/pictures
+	echo 'read_db $(LANE_RESULTS)/$(PICTURE_STAGE).odb; write_def $(FLOW_BUILD)/pictures/lane.def' | openroad -exit -no_splash
+	echo 'read_db $(TOP_RESULTS)/$(PICTURE_STAGE).odb; write_def $(FLOW_BUILD)/pictures/top.def' | openroad -exit -no_splash
+	DEF=$(FLOW_BUILD)/pictures/lane.def OUT=$(FLOW_BUILD)/pictures/lane.png WIDTH=900 HEIGHT=760 \
+	    klayout -zz -r $(CURDIR)/scripts/layout_picture.py
+	DEF=$(FLOW_BUILD)/pictures/top.def OUT=$(FLOW_BUILD)/pictures/top.png WIDTH=1400 HEIGHT=570 \
+	    EXTRA_LEF=$(TOP_VIEWS)/sova_lane.lef klayout -zz -r $(CURDIR)/scripts/layout_picture.py

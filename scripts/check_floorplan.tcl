@@ -222,10 +222,14 @@ if {[catch {
     # ------------------------------------------------------------------------
 
     # Taps, port buffers and repair add to the floorplan's figure, hence the
-    # allowance above the target.
+    # allowance above the target. Filler and decap cells of a finished
+    # layout are not counted.
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
         set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     lassign $core cx0 cy0 cx1 cy1

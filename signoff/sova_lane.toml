@@ -68,3 +68,11 @@ names  = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "c
           "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]",
           "cfg_rdata[31]"]
 reason = "no lane register field is above bit 15; the port keeps the width of the register bus and the top does not read these bits"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]",
+          "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+          "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]",
+          "cfg_wdata[31]"]
+reason = "no lane register field is above bit 15, so the upper half of the register bus is not written; the port keeps the bus width of the top's configuration channel"

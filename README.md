@@ -13,12 +13,13 @@ bin in twelve SRAM macros, and fitted into new maps each epoch. The lane
 partition `sova_lane` is hardened once and placed four times under the top
 `sova_top`.
 
-![Top after trial placement: four lanes on the south edge, the cclk core with its macros in the east](runs/img/top_place.png)
+![Top after its clock tree: four lanes on the south edge, the cclk core with its macros in the east](runs/img/top_cts.png)
 
-**Status: not signed off.** Both levels are built at full size through the
-clock tree, with scan chains stitched by domain and the skew schedule applied.
-The lane's routing and GDS, the top's routing and GDS, and the full sign-off
-runs of both levels are not complete; see the open items. The RTL is frozen
+**Status: not signed off.** Both levels are built at full size with scan
+chains stitched by domain and the skew schedule applied. The lane is routed
+with no router violation and has its GDS and hand-off views; the top is built
+through its clock tree and global routing. The full sign-off runs of both
+levels are not complete; see the open items. The RTL is frozen
 at commit c9c5a29.
 
 ## Targets and measured results
@@ -37,15 +38,17 @@ routed or signed-off layout yet.
 | top utilization | 52% | 51.94% after the scan swap | top-cts-3, c1d2a04 |
 | outline | about 2.5:1 | 698.5 x 284.6 um (2.45) | top-cts-3 |
 | lane WNS, SS, after tree | about -44 ps or better | +0.2 ps | lane-cts-2, c9c5a29 |
+| lane routed, SS setup / FF hold | 0 ps or better | +9.6 / -0.56 ps (scan input) | lane-route, c1d2a04 |
+| lane routed, router violations | none | 0 | lane-route |
 | top WNS, SS, after tree | cclk -50, lclkN -44, hclk -200 ps | cclk +1.1, lclkN +117.2 to +191.2, hclk +1313 ps | top-cts-3 |
-| lclk insertion, lane | 560 ps from the top pin | 430.9 ps in the lane | lane-cts-2 |
+| lclk insertion, lane | 560 ps from the top pin | 384.5 ps in the routed lane | lane-route |
 | lclkN insertion, top pin to lane registers | at most 560 ps | 479.7 to 548.0 ps | top-cts-3 |
-| lclk skew, offsets excluded | at most 100 ps | 80.8 ps in the lane; 161 to 309 ps at the top | lane-cts-2, top-cts-3 |
+| lclk skew, offsets excluded | at most 100 ps | 74.7 ps in the routed lane; 161 to 309 ps at the top | lane-route, top-cts-3 |
 | cclk insertion / skew | 350 / 80 ps | 446.7 / 168.4 ps (open) | top-cts-3 |
-| ACS offsets, -20 / +20 ps | within 20 ps | -20.8 / +32.0 ps | lane-cts-2 |
+| ACS offsets, -20 / +20 ps | within 20 ps | -25.3 / +27.2 ps after routing | lane-route |
 | histogram read offset, -30 ps | within 20 ps | +0.2 ps (open) | top-cts-3 |
-| hold-buffer share | under 8% of cell area | lane 3.42%, top 9.11% (open) | lane-cts-2, top-cts-3 |
-| SLVT share | at most 32% | lane 16.29%, top 17.24% | lane-cts-2, top-cts-3 |
+| hold-buffer share | under 8% of cell area | lane 3.58% routed, top 9.11% after its tree (open) | lane-route, top-cts-3 |
+| SLVT share | at most 32% | lane 16.23% routed, top 17.24% | lane-route, top-cts-3 |
 | mutants | 26 of 30 and 14 of 20 | top 28/30 and 19/20, lane 28/30 and 19/20 | sign-off mutants, 7631ace |
 | coverage | 90% of lines and branches | top 98.9% / 97.9%, lane 100% / 100% | sign-off coverage, 7631ace |
 | four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | `tests/reset`, 8c554e0 |
@@ -54,9 +57,8 @@ routed or signed-off layout yet.
 
 ## Open items
 
-- The lane's detailed routing had not converged when this record was written,
-  and the top was not routed; no GDS or full `signoff` run exists, so nothing
-  is listed in `signoff/pending` yet.
+- The top's detailed routing and GDS, and the full `signoff` runs of both
+  levels, had not finished when this record was written.
 - The top's cclk tree misses its insertion and skew caps and the early offset
   of the histogram read side; the top's lclkN skew counts the lane's registers
   with the top's and misses 100 ps (`runs/top-cts.rst`).
