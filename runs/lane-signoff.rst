@@ -1,0 +1,44 @@
+..
+   ===========================================================================
+   lane-signoff.rst : first full sign-off run of the lane
+   ===========================================================================
+
+############
+lane-signoff
+############
+
+``signoff run signoff/sova_lane.toml -j 4`` ran on the routed lane of
+``lane-route`` (commit 1c07c41), with both modes at the slow, typical and fast
+corners, in 52 minutes. A first attempt ended without a verdict when the
+kernel's out-of-memory killer stopped the command's own process (9 GB) while
+the top's detailed routing shared the machine; it was run again with four
+cores.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 208 s
+   PASS  slack        30 of 30 items passed, 509 s
+   PASS  clocks       10 of 10 items passed, 943 s
+   PASS  routing      6 of 6 items passed, 1778 s
+   PASS  ir           2 of 2 items passed, 2035 s
+   PASS  drc          3 of 3 items passed, 2588 s
+   PASS  gatesim      22 of 22 items passed, 2971 s
+   PASS  mutants      2 of 2 items passed, 3084 s
+   FAIL  electrical   7 of 13 items passed, 506 s
+           fail slew/func/SS: 48 pins over; worst g_slice[3].u_slice/tag_exchange[2]$_DFF_P_/SE
+           0.3894 ns (at most 0.32)
+   SIGNOFF FAIL sova_lane (not signed off): 26 passed; failed: electrical, record
+
+The run's figures: worst setup slack +13.1 ps and worst hold slack +1.3 ps
+over both modes and all corners, 66,266 timed endpoints, 44.7 mW on the bench's
+workload, cell area 13,164 um2 on a core of 22,635 um2, 426,740 um of wire.
+
+Two items failed. The slew of 48 scan-enable pins in slice 3 exceeds the
+Liberty limit by up to 69 ps at SS: the branch of ``scan_en`` into that slice
+was left with too few buffers when the flow repaired the net, which it does
+with ``scan_en`` free and so treats as an ordinary input. An ECO that buffers
+that branch is the next step. The record check needs ``runs/signoff.csv``,
+which only a whole run with ``--record`` writes. Both are listed in
+``signoff/pending``. The earlier unread-input failure of the upper half of
+``cfg_wdata`` was fixed in the configuration, since no lane register field is
+above bit 15.
