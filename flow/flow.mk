@@ -156,10 +156,10 @@ floorplan-check-top:
 clock-check:
 	status=0; \
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
-	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/sova_lane/parasitics/slow.spef \
+	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/sova_lane/parasitics/SS.spef \
 	    SOVA_LANE_CLOCK=$(FLOW_BUILD)/sova_lane/clock_tree_final.txt || status=1; \
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
-	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/sova_top/parasitics/slow.spef \
+	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/sova_top/parasitics/SS.spef \
 	    SOVA_LANE_CLOCK=$(FLOW_BUILD)/sova_lane/clock_tree_final.txt || status=1; \
 	exit $$status
 

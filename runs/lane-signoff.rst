@@ -42,3 +42,19 @@ which only a whole run with ``--record`` writes. Both are listed in
 ``signoff/pending``. The earlier unread-input failure of the upper half of
 ``cfg_wdata`` was fixed in the configuration, since no lane register field is
 above bit 15.
+
+The project's own checks on the routed lane:
+
+=====================================  =====================================
+check                                  result
+=====================================  =====================================
+clock tree, sign-off's SS parasitics   pass: insertion 384.5 ps, skew 74.7 ps,
+                                       offsets -25.3 and +27.2 ps
+cell shares                            pass: SLVT 16.23%, hold buffers 3.58%
+floorplan and chains                   pass: utilization 58.49%, four chains
+                                       of 4,024 and 4,025 flops
+=====================================  =====================================
+
+Sign-off writes its parasitics as ``SS.spef``, ``TT.spef`` and ``FF.spef``; the
+clock-tree and flat-timing targets of the Makefile were corrected to those
+names after the first attempt failed on a missing ``slow.spef``.

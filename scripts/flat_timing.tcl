@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run by sta from the repository root. FLAT_TOP and FLAT_LANE name each
-# level's sign-off output folder (layout/final.v, parasitics/CORNER.spef), or
+# level's sign-off output folder (layout/final.v, parasitics/SS.spef or FF.spef), or
 # a bare netlist, which is timed with ideal clocks and no parasitics.
 
 set failures {}
@@ -100,7 +100,7 @@ if {[catch {
         set given [setting FLAT_[string toupper $level]]
         if {[file isdirectory $given]} {
             dict set sources $level netlist [need $given/layout/final.v]
-            dict set sources $level spef [need $given/parasitics/$corner.spef]
+            dict set sources $level spef [need $given/parasitics/[dict get {slow SS fast FF} $corner].spef]
         } else {
             dict set sources $level netlist [need $given]
             dict set sources $level spef ""
