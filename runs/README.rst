@@ -7,21 +7,30 @@
 Runs
 ####
 
-Each run below was made in this repository's flow with 8 threads. Slack is
-the worst setup slack at the slow corner (SS, 5% OCV, uncertainty applied) with
-ideal clocks, as the flow reports it after the stage reached. No run has a
-clock tree or routing yet, so hold, overflow and DRC are not measured (n/m).
-Figures that rest on the SRAMs' typical-only views are estimates.
+Each run below was made in this repository's flow, with the thread count its
+record gives. Slack is the worst setup slack at the slow corner (SS, 5% OCV,
+uncertainty applied) and hold the worst hold slack at the fast corner, as the
+flow reports them after the stage reached: with ideal clocks up to placement,
+propagated clocks and placement parasitics after the tree, extracted
+parasitics after routing. n/m is not measured. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
-==================  ======  ============  =========  ========  ======  =========  =====  ==============
-run                 level   stage         WNS (ps)   TNS (ps)  hold    overflow   DRC    cell area um2
-==================  ======  ============  =========  ========  ======  =========  =====  ==============
-lane-synth-d10      lane    synthesis     n/m        n/m       n/m     n/m        n/m    87,299 cells
-lane-place-1        lane    detailed pl.  +28.5      0         n/m     n/m        n/m    11,952
-top-place-1         top     global pl.    -208       -200,000  n/m     n/m        n/m    n/m
-top-place-2         top     detailed pl.  +19.1      0         n/m     n/m        n/m    4,175 + macros
-top-place-3         top     detailed pl.  -12.9      -58.3     n/m     n/m        n/m    4,175 + macros
-==================  ======  ============  =========  ========  ======  =========  =====  ==============
+==================  ======  ============  =========  ========  ========  =========  =====  ==============
+run                 level   stage         WNS (ps)   TNS (ps)  hold ps   overflow   DRC    cell area um2
+==================  ======  ============  =========  ========  ========  =========  =====  ==============
+lane-synth-d10      lane    synthesis     n/m        n/m       n/m       n/m        n/m    87,299 cells
+lane-place-1        lane    detailed pl.  +28.5      0         n/m       n/m        n/m    11,952
+top-place-1         top     global pl.    -208       -200,000  n/m       n/m        n/m    n/m
+top-place-2         top     detailed pl.  +19.1      0         n/m       n/m        n/m    4,175 + macros
+top-place-3         top     detailed pl.  -12.9      -58.3     n/m       n/m        n/m    4,175 + macros
+lane-cts-1          lane    clock tree    -1.5       -1.5      -21.9     n/m        n/m    n/m
+lane-cts-2          lane    clock tree    +0.2       0         +5.9      n/m        n/m    13,132.8
+top-cts-1           top     clock tree    -0.8       -0.8      n/m       n/m        n/m    n/m
+top-cts-2           top     clock tree    -273.6     n/m       +5.9      n/m        n/m    4,783.6 + macros
+top-cts-3           top     clock tree    +1.1       0         n/m       0 (grt)    n/m    4,810.6 + macros
+lane-route          lane    GDS           +9.6       0         -0.56     0          0      13,164.2
+lane-signoff        lane    sign-off      +13.1      0         +1.3      n/a        0      13,164
+==================  ======  ============  =========  ========  ========  =========  =====  ==============
 
 The records of the runs that decided something follow.
 
@@ -32,3 +41,7 @@ The records of the runs that decided something follow.
   design faults they found.
 * ``top-mutants.rst``: the mutant run that failed before any mutant was drawn,
   the fix, and the passing run after it.
+* ``lane-cts.rst``: the lane's clock tree, clock-gate clones and chain order.
+* ``top-cts.rst``: the top's clock trees, lane balance and register placement.
+* ``lane-route.rst``: the lane's routing, finishing and GDS.
+* ``lane-signoff.rst``: the lane's first full sign-off run and own checks.
