@@ -17,9 +17,10 @@ partition `sova_lane` is hardened once and placed four times under the top
 
 **Status: not signed off.** Both levels are built at full size with scan
 chains stitched by domain and the skew schedule applied. The lane is routed
-with no router violation and has its GDS and hand-off views; the top is built
-through its clock tree and global routing. The full sign-off runs of both
-levels are not complete; see the open items. The RTL is frozen
+with no router violation, has its GDS and hand-off views, and has had a full
+`signoff` run: 26 checks pass and two items stand in `signoff/pending`. The top
+is built through its clock tree and global routing; its detailed routing, GDS
+and sign-off run are not finished. See the open items. The RTL is frozen
 at commit c9c5a29.
 
 ## Targets and measured results
@@ -53,12 +54,16 @@ routed or signed-off layout yet.
 | coverage | 90% of lines and branches | top 98.9% / 97.9%, lane 100% / 100% | sign-off coverage, 7631ace |
 | four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | `tests/reset`, 8c554e0 |
 | scan flush | every chain | pass on both levels' tree-stage netlists | `tests/scan`, 8c554e0 |
-| routing, DRC, LVS, IR drop, sign-off timing | see the specification | not measured yet | |
+| lane sign-off | SIGNOFF PASS | FAIL: 26 checks pass (LVS, DRC, routing, IR drop, slack +13.1 / +1.3 ps, clocks, gatesim, mutants); electrical (SE-pin slew) and record open | lane-signoff, 1c07c41 |
+| top routing, DRC, LVS, IR drop, sign-off | see the specification | not measured yet | |
 
 ## Open items
 
-- The top's detailed routing and GDS, and the full `signoff` runs of both
-  levels, had not finished when this record was written.
+- The top's detailed routing and GDS, and its `signoff` run, had not finished
+  when this record was written; `make signoff` has not yet been run from an
+  empty build folder.
+- Lane: 48 scan-enable pins in slice 3 over the Liberty slew limit (389 ps
+  against 320 ps at SS), and no `runs/signoff.csv` row yet (`signoff/pending`).
 - The top's cclk tree misses its insertion and skew caps and the early offset
   of the histogram read side; the top's lclkN skew counts the lane's registers
   with the top's and misses 100 ps (`runs/top-cts.rst`).
