@@ -53,6 +53,8 @@ clock tree, sign-off's SS parasitics   pass: insertion 384.5 ps, skew 74.7 ps,
 cell shares                            pass: SLVT 16.23%, hold buffers 3.58%
 floorplan and chains                   pass: utilization 58.49%, four chains
                                        of 4,024 and 4,025 flops
+scan flush, routed netlist (Icarus)    pass: 4 chains, 8,150 shift edges,
+                                       0 wrong or unknown bits, 1,081 s
 =====================================  =====================================
 
 Sign-off writes its parasitics as ``SS.spef``, ``TT.spef`` and ``FF.spef``; the

@@ -53,7 +53,7 @@ routed or signed-off layout yet.
 | mutants | 26 of 30 and 14 of 20 | top 28/30 and 19/20, lane 28/30 and 19/20 | sign-off mutants, 7631ace |
 | coverage | 90% of lines and branches | top 98.9% / 97.9%, lane 100% / 100% | sign-off coverage, 7631ace |
 | four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | `tests/reset`, 8c554e0 |
-| scan flush | every chain | pass on both levels' tree-stage netlists | `tests/scan`, 8c554e0 |
+| scan flush | every chain | pass on the routed lane and on the top's tree-stage netlist | `tests/scan`, lane-signoff, top-cts-2 |
 | lane sign-off | SIGNOFF PASS | FAIL: 26 checks pass (LVS, DRC, routing, IR drop, slack +13.1 / +1.3 ps, clocks, gatesim, mutants); electrical (SE-pin slew) and record open | lane-signoff, 1c07c41 |
 | top routing, DRC, LVS, IR drop, sign-off | see the specification | not measured yet | |
 
