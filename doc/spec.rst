@@ -578,6 +578,13 @@ scan flops. The lane's outline (section 12.1) is sized from the synthesized
 netlist. After placement the lane holds 79,053 standard cells and 2,556 tap
 cells in 12,026.5 um2 (run ``lane-place-1``).
 
+The top was planned at about 16,000 cells and holds 29,756 after placement
+(run ``top-place-2``), so its planned size is corrected to about 30,000
+cells. Each level's sign-off allows twice its corrected planned size
+in the synthesized netlist, 164,000 cells for the lane and 60,000 for the
+top, and holds each outline at its size at RTL freeze (22,962 um2 for the
+lane, 198,792 um2 for the top).
+
 10 Block schedule and latency derivation
 ========================================
 

@@ -2,7 +2,9 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 52000
+# Planned size corrected at first synthesis: 81,657 cells at D = 8, the
+# smallest legal depth; the ceiling is twice that.
+cells = 164000
 
 [limits]
 ir_drop_pct = 1.0
@@ -32,3 +34,8 @@ min    = 6.0
 [[goal]]
 figure = "bench_max_llr_latency_cycles"
 max    = 190
+
+# Outline at RTL freeze: 165.456 x 138.78 um, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 22962

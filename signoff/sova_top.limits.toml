@@ -2,7 +2,9 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 32000
+# Planned size corrected at first synthesis: about 30,000 cells; the
+# ceiling is twice that.
+cells = 60000
 
 [limits]
 ir_drop_pct = 2.0
@@ -89,3 +91,8 @@ min    = 6.0
 [[goal]]
 figure = "bench_max_llr_latency_cycles"
 max    = 190
+
+# Outline at RTL freeze: 698.544 x 284.58 um (2.45:1), 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 198792

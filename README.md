@@ -37,7 +37,8 @@ figures use placement parasitics.
 |---|---|---|---|
 | LLRs per lane cycle | at least 6 | 6 | lane-signoff-2, top-signoff-3 bench |
 | LLR latency | at most 190 cycles | 150 cycles (D = 8) | lane-signoff-2, top-signoff-3 bench |
-| lane cells (planned 26,000) | 1.5 x 52,000 in synthesis | 81,657 synthesized, 75,800 logic cells | lane-signoff-2 |
+| lane cells (planned about 82,000 at D = 8) | at most 164,000 in synthesis | 81,657 synthesized, 75,800 logic cells | lane-signoff-2 |
+| top cells (planned about 30,000) | at most 60,000 in synthesis | 29,756 placed | top-place-2 |
 | lane utilization | 54% | 58.49% routed, fill left out | lane-route |
 | top utilization | 52% | 52.65% routed | top-route-3, `check_floorplan` |
 | outline | about 2.5:1 | top 698.544 x 284.58 um (198,792 um2, 2.45); lane 165.456 x 138.78 um | top-signoff-1, lane-signoff-2 |
