@@ -73,11 +73,11 @@ early:
 # From an empty build folder, or from one that an interrupted run left (each
 # level's folder is kept while its inputs' content is unchanged): the lane to
 # its tree and views; the lane's routing beside the top's placement, tree and
-# global route; the top's routing beside the lane's sign-off; the top's
-# sign-off; the project's own post-layout checks. The top's ECO (top-eco)
-# is not part of it yet. Every check runs, and the
-# target fails if any failed. SIGNOFF_RECORD=--record writes the figures to
-# runs/signoff.csv.
+# global route; then one large job at a time, since each takes 19 to 28 GB
+# of the machine's 47: the top's routing, the lane's sign-off, the top's
+# sign-off and the project's own post-layout checks. The top's ECO (top-eco)
+# is not part of it yet. Every check runs, and the target fails if any
+# failed. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?=
@@ -85,7 +85,8 @@ SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) lane-abstract-cts lane-clock
 	$(MAKE) -j2 lane-abstract top-grt
-	$(MAKE) -j2 signoff-lane top-final
+	$(MAKE) top-final
+	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) signoff-own
 	$(MAKE) signoff-verdict

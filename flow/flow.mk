@@ -12,10 +12,14 @@ FLOW_CORES ?= 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
                  BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 
-# Thread counts are pinned per level, since a run repeats exactly only at
-# the same count. make signoff routes the lane beside the top's placement.
-LANE_CORES ?= $(FLOW_CORES)
-TOP_CORES  ?= 6
+# Thread counts are pinned per level and for each level's routing, since a
+# run repeats exactly only at the same count. make signoff routes the lane
+# beside the top's placement, tree and global route, which take three
+# threads then, and routes the top alone.
+LANE_CORES       ?= $(FLOW_CORES)
+LANE_ROUTE_CORES ?= 12
+TOP_CORES        ?= 3
+TOP_ROUTE_CORES  ?= 12
 
 # -j1: under make signoff's parallel steps the flow's own Makefile loses the
 # order of its stage files (no rule for 5_1_grt.sdc), so it runs serially.
@@ -77,7 +81,7 @@ TOP_INPUTS  = $(FLOW_SCRIPTS) flow/top/config.mk constraints/sova_top.sdc \
 # ----------------------------------------------------------------------------
 
 lane-synth:
-	$(FLOW_STAMP) $(FLOW_BUILD)/sova_lane "$(LANE_CORES) $(FLOW_DONT_USE)" $(LANE_INPUTS)
+	$(FLOW_STAMP) $(FLOW_BUILD)/sova_lane "$(LANE_CORES) $(LANE_ROUTE_CORES) $(FLOW_DONT_USE)" $(LANE_INPUTS)
 	$(LANE_FLOW) synth
 	ln -sf $(LANE_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/sova_lane/synth.v
 
@@ -92,7 +96,7 @@ lane-cts: lane-place
 	$(LANE_FLOW) cts
 
 lane-route: lane-cts
-	$(LANE_FLOW) route
+	$(subst NUM_CORES=$(LANE_CORES),NUM_CORES=$(LANE_ROUTE_CORES),$(LANE_FLOW)) route
 
 lane-final: lane-route
 	$(LANE_FLOW) finish
@@ -145,7 +149,7 @@ lane-views:
 
 top-synth:
 	test -f $(TOP_VIEWS)/sova_lane_fast.lib || { echo "top-synth: no lane views in $(TOP_VIEWS)"; exit 1; }
-	$(FLOW_STAMP) $(FLOW_BUILD)/sova_top "$(TOP_CORES) $(FLOW_DONT_USE)" $(TOP_INPUTS)
+	$(FLOW_STAMP) $(FLOW_BUILD)/sova_top "$(TOP_CORES) $(TOP_ROUTE_CORES) $(FLOW_DONT_USE)" $(TOP_INPUTS)
 	$(TOP_FLOW) synth
 	ln -sf $(TOP_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/sova_top/synth.v
 
@@ -164,7 +168,7 @@ top-grt: top-cts
 	$(TOP_FLOW) grt
 
 top-route: top-grt
-	$(TOP_FLOW) route
+	$(subst NUM_CORES=$(TOP_CORES),NUM_CORES=$(TOP_ROUTE_CORES),$(TOP_FLOW)) route
 
 top-final: top-route
 	$(TOP_FLOW) finish
@@ -205,7 +209,7 @@ sdc-check:
 
 # The lane through global placement, then its database and logs are judged.
 flow-ci:
-	$(FLOW_STAMP) $(FLOW_BUILD)/sova_lane "$(LANE_CORES) $(FLOW_DONT_USE)" $(LANE_INPUTS)
+	$(FLOW_STAMP) $(FLOW_BUILD)/sova_lane "$(LANE_CORES) $(LANE_ROUTE_CORES) $(FLOW_DONT_USE)" $(LANE_INPUTS)
 	$(LANE_FLOW) 3_3_place_gp
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_check.tcl \
 	    RUN_LOG_NAME_STEM=ci_check SOVA_CHECK_DB=3_3_place_gp.odb

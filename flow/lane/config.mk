@@ -27,11 +27,24 @@ export POST_FLOORPLAN_TCL := $(SOVA_FLOW_DIR)/scripts/scan_swap.tcl
 export PDN_TCL            := $(SOVA_FLOW_DIR)/scripts/lane_pdn.tcl
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Scan enable by unit and slice, ahead of placement's repair
+export PRE_RESIZE_TCL := $(SOVA_FLOW_DIR)/scripts/lane_scan_enable.tcl
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 # The top's grid and signals pass over the lane on M7.
 export MAX_ROUTING_LAYER := M6
+
+# Capacity per layer at global routing (0.25 stock): with these, M2's guided
+# demand fell from 267,302 to 162,917 and M5's rose from 22,123 to 62,247,
+# without overflow, on make-signoff-1's lane tree.
+export PRE_GLOBAL_ROUTE_TCL  := $(SOVA_FLOW_DIR)/scripts/route_layers.tcl
+export SOVA_LAYER_ADJUSTMENT := M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15
 
 # Repair aims under the slew limit, since routed nets came out longer than
 # global routing had them: one scan-enable net reached 0.389 ns against

@@ -300,3 +300,51 @@ proc clock_root {net} {
     }
     return ""
 }
+
+# ----------------------------------------------------------------------------
+# Pin clusters
+# ----------------------------------------------------------------------------
+
+proc iterm_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pins_span {pins} {
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        lassign [iterm_point $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# Halves a set of pins along its longer side until each part is small and,
+# with a span limit, compact.
+proc split_pins {pins size {span 0}} {
+    if {[llength $pins] <= $size && ($span == 0 || [llength $pins] < 2 || [pins_span $pins] <= $span)} {
+        return [list $pins]
+    }
+    set xs {}
+    set ys {}
+    set keyed {}
+    foreach iterm $pins {
+        lassign [iterm_point $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        lappend keyed [list $x $y $iterm]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 0 : 1}]
+    set sorted {}
+    foreach entry [lsort -integer -index $index $keyed] {
+        lappend sorted [lindex $entry 2]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                   [split_pins [lrange $sorted $half end] $size $span]]
+}

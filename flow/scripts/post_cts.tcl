@@ -4,6 +4,11 @@
 
 source $::env(SOVA_FLOW_DIR)/scripts/clock_offsets.tcl
 
+# Tree steps of one level only (SOVA_TREE_TCL)
+if {[info exists ::env(SOVA_TREE_TCL)] && $::env(SOVA_TREE_TCL) ne ""} {
+    source $::env(SOVA_TREE_TCL)
+}
+
 # The SDC counts port budgets from the mean clock arrival, which exists only
 # now. SDC_FILE is unset at this stage, hence SOVA_SDC_FILE.
 set ::clock_tree_built 1

@@ -5,6 +5,8 @@
 # The tree builder puts macros on a tree of their own, which clocks them far
 # from the registers that drive their inputs. Each SRAM clock pin is taken
 # off its net here and joined to the register tree after it is built.
+source $::env(SOVA_FLOW_DIR)/scripts/plan.tcl
+
 set block [ord::get_db_block]
 set ::sova_sram_clocks {}
 
@@ -34,11 +36,6 @@ utl::info FLW 921 "[llength $::sova_sram_clocks] SRAM clock pins held off the tr
 # of nearby registers, so that every gated subtree stays one level deep.
 set cluster_size 24
 
-proc iterm_point {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # A gate's registers may also be spread: at the top, a lane interface's
 # registers stand in a band along the lane's 165 um north edge, and a gate
 # there clocked a leaf 147 um long (131.6 ps of clock slew at TT, sign-off
@@ -47,45 +44,6 @@ proc iterm_point {iterm} {
 # more than it.
 set max_span [expr {[info exists ::env(SOVA_GATE_SPAN)] && $::env(SOVA_GATE_SPAN) ne "" ?
                     round($::env(SOVA_GATE_SPAN) * [$block getDbUnitsPerMicron]) : 0}]
-
-proc pins_span {pins} {
-    set xs {}
-    set ys {}
-    foreach iterm $pins {
-        lassign [iterm_point $iterm] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-}
-
-# Halves a set of pins along its longer side until each part is small and,
-# with a span limit, compact.
-proc split_pins {pins size {span 0}} {
-    if {[llength $pins] <= $size && ($span == 0 || [llength $pins] < 2 || [pins_span $pins] <= $span)} {
-        return [list $pins]
-    }
-    set xs {}
-    set ys {}
-    set keyed {}
-    foreach iterm $pins {
-        lassign [iterm_point $iterm] x y
-        lappend xs $x
-        lappend ys $y
-        lappend keyed [list $x $y $iterm]
-    }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set index [expr {$width >= $height ? 0 : 1}]
-    set sorted {}
-    foreach entry [lsort -integer -index $index $keyed] {
-        lappend sorted [lindex $entry 2]
-    }
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-                   [split_pins [lrange $sorted $half end] $size $span]]
-}
 
 set cloned 0
 set clones 0
