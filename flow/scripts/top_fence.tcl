@@ -33,18 +33,59 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Each tap FIFO's read multiplexer joins its reader. Left to the placer it
+# stood beside the storage at the lane, and the read went from rd_bin in the
+# core to lane 0's storage and back, about 800 um in one cclk cycle (-5.8 ps
+# at SS in make-signoff-1). Here the long wires are the storage outputs,
+# which cross from lclkN under the crossing bound and settle before the
+# synchronized write pointer lets the reader use them.
+proc read_cone {iterm cone} {
+    upvar $cone cells
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return
+    }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [dict exists $cells [$inst getName]]} {
+            continue
+        }
+        dict set cells [$inst getName] $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                read_cone $input cells
+            }
+        }
+    }
+}
+
+set readers {}
+foreach inst $members {
+    if {[string match *u_tap_fifo/rd_data* [$inst getName]]} {
+        read_cone [$inst findITerm D] readers
+    }
+}
+if {[dict size $readers] == 0 || [dict size $readers] > 400 * [llength [lane_insts $block]]} {
+    utl::error FLW 936 "tap FIFO read cones: [dict size $readers] cells"
+}
+
 # Rows of 20 cells, 24 sites apart, every second placement row
 set units [$block getDbUnitsPerMicron]
 set index 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+foreach inst [concat [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] \
+                     [dict values $readers]] {
     set x [expr {round(($x0 + ($index % 20) * 24 * 0.054) * $units)}]
     set y [expr {round(($y0 + ($index / 20) * 2 * 0.27) * $units)}]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     incr index
 }
-utl::info FLW 931 [format "%d lane-interface registers on cclk and hclk set firm from %.1f %.1f um." \
-    [llength $members] $x0 $y0]
+utl::info FLW 931 [format "%d lane-interface registers on cclk and hclk and %d read cells set firm from %.1f %.1f um." \
+    [llength $members] [dict size $readers] $x0 $y0]
 
 # The same interfaces' lclkN registers followed them east, and lane 0's
 # tree then spanned the die (827 ps from the pin). The tap FIFO's write side,
