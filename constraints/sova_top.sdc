@@ -79,6 +79,42 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 
 source /opt/signoff/sdc.tcl
 
+# Flat timing links the lanes as logic, and the mean arrival would then count
+# their registers, up to 30 ps earlier than the top's own on lclkN. The
+# budgets count from the top's registers alone (specification, section 11.2),
+# so a flat run (::sova_flat) leaves the lanes' registers out of the mean.
+proc port_reference {clock} {
+    if {![info exists ::sova_flat] || !$::sova_flat} {
+        return [at_mean_arrival $clock]
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        return [list -clock $name]
+    }
+    set times {}
+    dict for {pin corners} $pins {
+        if {[regexp {^u_lane[0-9]+/} [sta::get_full_name $pin]]} {
+            dict unset pins $pin
+            continue
+        }
+        dict for {corner time} $corners {
+            dict lappend times $corner $time
+        }
+    }
+    set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    set best ""
+    dict for {pin corners} $pins {
+        set off 0
+        dict for {corner time} $corners {
+            set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+        }
+        if {$best eq "" || $off < [lindex $best 0]} {
+            set best [list $off $pin]
+        }
+    }
+    return [list -clock $name -reference_pin [lindex $best 1]]
+}
+
 # Scan ports and scan_en share one budget per mode. In func the shift paths
 # are still timed through SI, so the budget leaves the lane its own share.
 set scan_budget [dict get {func 100 shift 2500} $mode]
@@ -95,7 +131,7 @@ if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]
 
 # Lane interfaces on lclkN
 foreach n $lanes {
-    set outside [at_mean_arrival lclk$n]
+    set outside [port_reference lclk$n]
     set samples [get_ports "smp${n}_*"]
     set llrs    [get_ports "llr${n}_*"]
     set_input_delay  {*}$outside -max 400 $samples
@@ -111,7 +147,7 @@ foreach n $lanes {
 }
 
 # FEC decisions and core chains on cclk
-set outside [at_mean_arrival cclk]
+set outside [port_reference cclk]
 set fec [get_ports {fec_dec[*] fec_valid}]
 set_input_delay  {*}$outside -max 500 $fec
 set_input_delay  {*}$outside -min $early_in $fec
@@ -121,7 +157,7 @@ set_output_delay {*}$outside -max $scan_budget [get_ports {scan_core_out[*]}]
 set_output_delay {*}$outside -min 0            [get_ports {scan_core_out[*]}]
 
 # AHB-Lite slave and host chain on hclk
-set outside [at_mean_arrival hclk]
+set outside [port_reference hclk]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
                            ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp ahb_irq}]
@@ -138,7 +174,7 @@ set_output_delay {*}$outside -min 0            [get_ports scan_host_out]
 set clocks {lclk0 lclk1 lclk2 lclk3 cclk hclk}
 set add {}
 foreach clock $clocks {
-    set outside [at_mean_arrival $clock]
+    set outside [port_reference $clock]
     set_input_delay {*}$outside -max $scan_budget {*}$add [get_ports scan_en]
     set_input_delay {*}$outside -min $early_in -add_delay [get_ports scan_en]
     set add -add_delay
@@ -199,7 +235,7 @@ foreach pair $crossings {
 # within one cycle of any domain.
 set reset_domains {lrst0_n lclk0 lrst1_n lclk1 lrst2_n lclk2 lrst3_n lclk3 crst_n cclk hrst_n hclk}
 dict for {pin clock} $reset_domains {
-    set outside [at_mean_arrival $clock]
+    set outside [port_reference $clock]
     set_input_delay {*}$outside -max 0 [get_ports $pin]
     set_input_delay {*}$outside -min 0 [get_ports $pin]
 }

@@ -150,3 +150,55 @@ it. A cover marked "planned" does not exist yet.
        and the FEC.
      - Section 2 of the specification fixes them.
      - model self-test; bench runs ``workload`` and ``calibration``
+
+2 Tap FIFO read placement
+=========================
+
+The tap FIFO's read multiplexer was moved from beside its storage to beside
+its reader in the core (section 12.5 of the specification), so that no
+``cclk`` path runs from the core to a lane and back. The change was reviewed
+against the requirements and the specification by working cases through the
+RTL of the FIFO and its constraints, with short Icarus runs of the FIFO and
+the lane interface (delays on the storage and the pointers, 1,000 lane and
+1,000 core resets at random phases). The storage-to-reader path is bounded
+by 888.6 ps against about 1,920 ps from an entry's write to its read at the
+worst skew, the depth of eight holds four entries in use at most (section
+10.4), and no tap was read twice, skipped or read before it was written. The
+table gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - minor
+     - ``rd_data`` is enabled by ``!empty`` alone. In a lane reset the read
+       side enters reset about 2 ns before the write side sees the new read
+       pointer, and the write side can still write entry 0 while ``rd_data``
+       captures it, so that register can sample a changing word. ``rd_valid``
+       is low then and the core ignores the word, so nothing is lost, but the
+       crossing's stable-data argument does not hold for about six lane
+       cycles of each lane reset. The RTL had this before the change.
+     - open: enable ``rd_data`` with ``rd_rst_n`` as well, an RTL change after
+       freeze
+     - planned: a lane-reset case in ``tests/io`` that asserts ``rd_data`` is
+       unchanged while ``rd_rst_n`` is low
+   * - T2
+     - minor
+     - The specification did not state which cells are held in the core
+       before global placement, and no run measured the read path after the
+       change.
+     - Section 12.5 states the read cones. The next top run records the cone
+       size and the read path's slack.
+     - run record of the next top build
+   * - T3
+     - minor
+     - The placement script's messages shared their numbers with two other
+       messages of the flow.
+     - New message numbers.
+     - none needed

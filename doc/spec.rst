@@ -971,7 +971,13 @@ inside the lane, as the lane's own clock measurement gives it. The tree
 builder's balancing against the lane's view is not used, because it built
 twenty-buffer chains on every branch (run ``top-cts-1``). The lane interfaces'
 ``cclk`` and ``hclk`` registers are set at the west end of the core before
-global placement, so that the ``cclk`` tree stays in the core.
+global placement, so that the ``cclk`` tree stays in the core. Each tap
+FIFO's read multiplexer, every cell in the fan-in of ``rd_data`` back to the
+flops, is set there too, beside ``rd_bin`` and ``rd_data``. Left beside its
+storage at the lane, it put the read on a ``cclk`` path from the core to lane
+0's storage and back, about 800 um (setup -5.8 ps at SS in ``make-signoff-1``).
+The long wires are now the storage outputs, which cross from ``lclkN`` under
+the crossing bound of section 11.2.
 
 Each ``lclkN`` enters on the south edge, and the lane interface's
 configuration and tap registers stand north of the lane. Before the tree is
@@ -990,6 +996,13 @@ leaves room for it. Where the top's ``lclkN`` registers then arrive later on
 average than the lane's own, the lane's clock pin is delayed instead, while
 the lane's latest register stays within 550 ps of the top's pin (run
 ``top-cts-10``).
+
+Last, each SRAM clock pin on ``cclk`` gets a BUFx8 of its own beside the
+macro, fed from the net above the driver it was joined to. A pin loads 25 fF,
+and on the shared nets it slowed each bank's gated subtree, which set the
+latest ``cclk`` arrivals, and it gave bank 1's leaf a slow edge (run
+``top-cts-11``: ``cclk`` insertion 364.1 ps and skew 81.3 ps before the
+step, 345.8 and 76.6 ps after it, at the tree stage).
 
 12.6 IR drop
 ------------
@@ -1048,6 +1061,19 @@ top ``lclkN``    66 or 67 ahead of each lane      40.9 us with the lane
 ``cclk``         942, 942, 942, 943               9.4 us
 ``hclk``         137                              1.4 us
 ===============  ===============================  ====================
+
+No top buffer can stand on a lane. Every chain of lane N begins and ends
+below the lane, and all but 19 of the top's ``lclkN`` registers stand above it,
+so each such chain passes its lane twice. Every scan link longer than 60 um
+gets BUFx4 buffers spread along a path that keeps off the lanes and passes
+them through a channel. Once placement is legal, every other net with loads
+on the far side of a lane from its driver (each lane's reset, ``scan_en``)
+gets a buffer chain through a channel to those loads in the same way.
+
+In the lane, ``scan_en`` is buffered before placement's repair by slice and
+by unit (distributor, collector, map, configuration, tap), with one BUFx12
+for each and a BUFx4 for each cluster of at most 32 nearby enable pins, so
+that no branch of the enable leaves its slice or unit.
 
 Synchronizer flops, every instance named ``*_sync`` (120 at the top, none in
 the lane), are kept out of the chains, and keep their scan input on their data

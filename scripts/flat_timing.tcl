@@ -197,6 +197,7 @@ if {[catch {
 
     set ::SIGNOFF_MODE $mode
     set ::clock_tree_built $layout
+    set ::sova_flat 1
     read_sdc [need $root/constraints/sova_top.sdc]
     if {$layout} {
         set_propagated_clock [all_clocks]

@@ -84,7 +84,7 @@ foreach inst [concat [lsort -command {apply {{a b} {string compare [$a getName] 
     $inst setPlacementStatus FIRM
     incr index
 }
-utl::info FLW 931 [format "%d lane-interface registers on cclk and hclk and %d read cells set firm from %.1f %.1f um." \
+utl::info FLW 937 [format "%d lane-interface registers on cclk and hclk and %d read cells set firm from %.1f %.1f um." \
     [llength $members] [dict size $readers] $x0 $y0]
 
 # The same interfaces' lclkN registers followed them east, and lane 0's
@@ -120,5 +120,5 @@ foreach lane [lane_insts $block] {
         $inst setPlacementStatus FIRM
         incr index
     }
-    utl::info FLW 933 [format "%d lane %s interface registers set firm along its north edge." [llength $members] $n]
+    utl::info FLW 938 [format "%d lane %s interface registers set firm along its north edge." [llength $members] $n]
 }

@@ -49,6 +49,21 @@ export PDN_TCL             := $(SOVA_FLOW_DIR)/scripts/top_pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL := $(SOVA_FLOW_DIR)/scripts/top_fence.tcl
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The chains are stitched as in the lane, then every scan link longer than
+# SOVA_SCAN_SPAN um gets buffers along a path through a channel, since no
+# top buffer can stand on a lane (top-route-4 and make-signoff-1 missed the
+# data slew limit on links of lane 0's chains).
+export POST_GLOBAL_PLACE_TCL := $(SOVA_FLOW_DIR)/scripts/top_scan.tcl
+export SOVA_SCAN_SPAN        := 60
+
+# Other nets with loads across a lane get the same buffers once placement is
+# legal, before the flow's own post-placement step.
+export POST_DETAIL_PLACE_TCL := $(SOVA_FLOW_DIR)/scripts/top_post_place.tcl
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -94,6 +109,12 @@ export SOVA_CLOCK_ROOT_CELL   := BUFx16f_ASAP7_75t_L
 # Clock wires are estimated as M7 before routing: M5's figures put the
 # routed arrivals 32 to 64 ps early, the north side most (top-cts-11).
 export SOVA_CLOCK_WIRE_LAYER  := M7
+
+# Each SRAM clock pin of cclk gets a buffer of its own after the offsets, so
+# that its 25 fF no longer slows the bank's gated subtree (top-cts-11: cclk
+# insertion 364.1 to 345.8 ps, skew 81.3 to 76.6 ps, bank 1 leaf 67.8 to
+# 19.1 ps at TT, at the tree stage).
+export SOVA_TREE_TCL := $(SOVA_FLOW_DIR)/scripts/top_tree.tcl
 
 # top-signoff-1 read hold 2 ps short on seven SRAM write-enable pins after
 # repair to 6 ps, and data slew up to 0.53 ns on nets that global-route
