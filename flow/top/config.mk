@@ -126,6 +126,11 @@ export HOLD_SLACK_MARGIN := 15
 # tree, and buffers that slew repair adds stay through timing repair, which
 # is followed by a last slew repair.
 export SOVA_PORT_HOLD_MARGIN := 30
+
+# Early derate of the lane's view in the flow, 0.03 below the SDC's 0.95,
+# since the view's output delays read up to 6.5 ps later than flat timing at
+# FF (constraints/sova_top.sdc).
+export SOVA_LANE_EARLY_DERATE := 0.92
 export SOVA_PORT_BUFFERS     := 1
 export SKIP_BUFFER_REMOVAL   := 1
 export POST_GLOBAL_ROUTE_TCL := $(SOVA_FLOW_DIR)/scripts/top_post_grt.tcl
