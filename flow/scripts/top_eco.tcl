@@ -9,7 +9,7 @@
 # here as sign-off extracts it, the SDC is read again so that port budgets
 # count from the final tree, and only what misses is repaired. Cells that
 # were there stay where they are, new and resized cells are legalized, and
-# the block is routed again from its guides.
+# only the nets whose pins changed or moved are routed again.
 #
 # Reads  $RESULTS_DIR/6_final.odb (the routed top)
 # Writes $SOVA_ECO_DIR/6_1_fill.odb and .sdc, for the flow's final report and
@@ -79,9 +79,26 @@ proc inst_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
 array set before_inst {}
 foreach inst [$block getInsts] {
     set before_inst([$inst getName]) [inst_state $inst]
+}
+array set before_net {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        set before_net([$net getName]) [net_pins $net]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -158,17 +175,39 @@ check_placement
 # Routing
 # ----------------------------------------------------------------------------
 
-# The new cells' nets get guides from the incremental global route, and
-# every other net keeps its own. The detailed router then starts again from
-# the guides alone: with the old wires left in place it read them as
-# conflicts with their own nets and grew to 441,891 violations a tenth of
-# the way into its first pass.
-global_route -end_incremental
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Only nets whose pins changed or moved lose their wires; every other net
+# keeps its routing. SOVA_ECO_REROUTE=all removes every signal wire instead
+# and routes the block again from its guides.
+array set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before_inst($name)] || $before_inst($name) ne [inst_state $inst]} {
+        set moved($name) 1
     }
 }
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {$::env(SOVA_ECO_REROUTE) eq "all" || ![info exists before_net($name)]
+                       || $before_net($name) ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {$touched} {
+            break
+        }
+        if {[info exists moved([[$iterm getInst] getName])]} {
+            set touched 1
+        }
+    }
+    if {$touched} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "top_eco: [array size moved] cells moved or new, $rerouted nets to route again"
+global_route -end_incremental
 
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \

@@ -1,0 +1,97 @@
+..
+   ===========================================================================
+   flat-timing.rst : port budgets and lane views against flat timing
+   ===========================================================================
+
+###########
+flat-timing
+###########
+
+Flat timing links the four lanes as logic under the top (``scripts/flat_timing.tcl``)
+and is the hierarchy's own figure. On top-route-4 with the routed lane of
+lane-signoff-3 it missed hold at FF on scan inputs into the lane interfaces'
+sample registers, while sign-off's run on the lane's view passed the same
+paths (``runs/top-route.rst``):
+
+.. code-block:: text
+
+   FAIL  func   fast   lclk0                  hold        -23.0  scan_lane_in[3] -> u_lane_if0/lane_smp_data[14]$_DFF_P_/SI
+
+Port budgets
+============
+
+The SDC sets every port budget against the register whose clock arrives
+nearest the mean arrival of its clock (``at_mean_arrival``). In sign-off's
+run and in the flow, the lanes are views and their registers are not counted.
+Flat, each lane's 16,000 registers are counted too, and the mean of ``lclkN``
+moves toward the lane's registers, which arrive earlier than the top's
+``lclkN`` registers (those are balanced to the latest leaf, section 12.5 of
+the specification). The scan and sample inputs then launch from an earlier
+reference, and hold reads up to 30 ps worse. The specification counts each
+budget from the top's registers (section 11.2), so flat timing used the
+wrong reference.
+
+Fix: the SDC's ``port_reference`` gives ``at_mean_arrival`` everywhere but in
+a flat run (``::sova_flat``, set by ``scripts/flat_timing.tcl``), where it
+takes the mean over the clock's registers outside ``u_laneN`` and names the
+register nearest it. The same layouts, timed again (diagnosis runs in
+``/var/cache``, one mode and corner a session):
+
+.. code-block:: text
+
+   FAIL  func   fast   lclk0                  hold         -2.5  u_lane0/u_map/g_symbol[2].u_msb/llr[3]$_SDFF_PN0_/QN -> u_lane_if0/llr_data[33]$_DFF_P_/D
+   PASS  func   fast   lclk1                  hold          0.4  u_lane1/u_map/g_symbol[1].u_lsb/llr[5]$_SDFF_PN0_/QN -> u_lane_if1/llr_data[17]$_DFF_P_/D
+   PASS  shift  fast   lclk0                  setup      7320.5  scan_lane_in[1] -> u_lane_if0/lane_smp_valid$_DFF_P_/SI
+   FAIL  shift  fast   lclk0                  hold         -2.5  u_lane0/u_map/g_symbol[2].u_msb/llr[3]$_SDFF_PN0_/QN -> u_lane_if0/llr_data[33]$_DFF_P_/D
+
+=======  =========================  =========================
+clock    func setup / hold (ps)     shift setup / hold (ps)
+=======  =========================  =========================
+cclk     +9.9 / +7.5                +7,243.7 / +7.5
+hclk     +1,317.5 / +12.4           +7,341.7 / +15.2
+lclk0    +15.4 / -2.5 (was -23.0)   +7,176.4 / -2.5 (was -7.4)
+lclk1    +15.4 / +0.4 (was -9.4)    +7,159.4 / +0.4
+lclk2    +15.4 / +1.3 (was -1.7)    +7,191.3 / +6.0
+lclk3    +15.4 / +1.3 (was -7.7)    +7,190.6 / +6.0
+=======  =========================  =========================
+
+Every scan-input miss is gone. What remains is one class of real paths: the
+lane's LLR outputs into the top's LLR registers.
+
+Lane views against flat timing
+==============================
+
+Each class of lane pin was timed through the four lanes on the same layouts,
+once with the lane's routed views (as sign-off times the top) and once flat,
+worst slack over the class at one corner (diagnosis runs):
+
+==========================  ==========================  ==========================
+class (pins of each lane)   FF hold: view / flat (ps)   SS setup: view / flat (ps)
+==========================  ==========================  ==========================
+samples in (``smp_*``)      +118.6 / +106.9             +416.2 / +383.8
+reset in (``rst_n``)        +122.4 / +110.2             +494.2 / +471.4
+configuration in            +126.6 / +119.6             +379.6 / +336.9
+scan in                     +139.1 / +141.7             +404.5 / +380.3
+LLR out (``llr_*``)         +2.4 / -2.5                 +554.2 / +544.9
+tap out                     +7.2 / +4.2                 +397.6 / +388.8
+configuration read data     +13.7 / +7.2                +536.9 / +527.1
+scan out                    +39.9 / +40.4               +624.8 / +602.6
+==========================  ==========================  ==========================
+
+The view reads the delay from the lane's clock to its outputs 3 to 6.5 ps
+later than flat timing does at FF (272 ps for ``llr_data[33]``), and it is
+9 to 43 ps optimistic on setup at SS. Only the FF outputs matter: every setup
+class keeps over 330 ps, and every input hold class over 100 ps. One of the
+four diagnosis sessions stopped in the SDC on its first start (a Tcl error
+in the reset section, read while the SDC was being edited) and passed when
+started again. The flow's hold repair at the top works
+against the view, so the LLR, tap and read-data captures stop a few ps short
+flat. The view is written by the flow from the lane's own extraction, and
+flat timing uses sign-off's extraction of the lane; the two were not
+compared net by net.
+
+Fix: the top's flow constraints give the lane's view an early derate of
+0.92 (``SOVA_LANE_EARLY_DERATE``), 0.03 below the SDC's 0.95, which is 8 ps
+on a 272 ps arc, so that the flow repairs these captures against the flat
+figure. Sign-off and flat timing keep the SDC's derates. The figures after
+the fix come from the next build of the top (``runs/make-signoff.rst``).

@@ -1,0 +1,79 @@
+..
+   ===========================================================================
+   hold-buffers.rst : where the top's hold buffers sit
+   ===========================================================================
+
+############
+hold-buffers
+############
+
+The top's hold buffers took 9.05% of its cell area on top-route-4 and 11.05%
+in make-signoff-1, against the specification's limit of under 8%
+(``scripts/check_cells.tcl``). Each buffer that repair named ``holdN`` was
+traced through buffers to the start and end of its path and counted by class
+(odb probe on the flow's databases in ``/var/cache``, no timing):
+
+==============================  =====================  =====================
+class                           top-route-4, routed    next build, global route
+==============================  =====================  =====================
+into a scan flop's SI           2,158 (157.3 um2)      2,290 (166.9 um2)
+register to register            2,119 (154.5 um2)      1,790 (130.5 um2)
+from ``smpN_*`` ports           620 (45.2 um2)         616 (44.9 um2)
+from a lane output              316 (23.0 um2)         699 (51.0 um2)
+into a bank SRAM input          507 (37.0 um2)         548 (39.9 um2)
+into a delay-line SRAM input    257 (18.7 um2)         148 (10.8 um2)
+from AHB ports                  222 (16.2 um2)         241 (17.6 um2)
+from ``scan_lane_in`` ports     74 (5.4 um2)           63 (4.6 um2)
+other ports                     45 (3.3 um2)           47 (3.4 um2)
+total                           6,318 (460.6 um2)      6,442 (469.6 um2)
+==============================  =====================  =====================
+
+The next build is the one of ``runs/make-signoff.rst``; its lane outputs
+carry more buffers because the flow now times the lane's view with the early
+derate that flat timing asks for (``runs/flat-timing.rst``). The ports'
+share, which the flow's 30 ps tightening of every early input delay
+(``SOVA_PORT_HOLD_MARGIN``) sets, is 14 to 15% of the area. Scan links and
+register-to-register paths are two thirds.
+
+Scan links
+==========
+
+Of the 1,759 scan links with hold buffers in the next build, 1,340 are in
+the ``cclk`` chains, nearly all between flops on different leaf nets of the
+tree. A link from a flop on an early leaf to one on a later leaf has only the
+flop's clock-to-output at FF (30 to 38 ps) against the hold time, the 8 ps
+uncertainty and the flow's hold margin of 15 ps, so about 7 ps of skew in
+the wrong direction already needs a buffer:
+
+.. code-block:: text
+
+   u_lane_if1/u_tap_fifo/rd_data[10]$_DFFE_PN_/QN -> u_lane_if0/u_tap_fifo/rd_data[12]$_DFFE_PN_/SI
+     launch clock 178.71 ps, capture clock 205.16 ps, clock-to-output 37.79 ps, slack +15.01 after repair
+
+A trial on the next build's tree database reordered the flops of each
+``cclk`` and ``hclk`` chain after the tree, by bands of slow-corner arrival
+(latest first) and by rows within a band, and repaired hold again with the
+flow's margin:
+
+====================  ====================  ==============================
+arrival band          hold buffers          worst setup after repair
+====================  ====================  ==============================
+as stitched           5,518                 n/m
+10 ps                 5,466                 -104.9 ps (a clock-gate enable)
+2 ps                  5,052                 -96.2 ps (a clock-gate enable)
+====================  ====================  ==============================
+
+The order saves at most 8% of the buffers, since the bands follow the slow
+corner and hold is checked at the fast one, and the trial broke setup on a
+clock gate's enable. It was not put in the flow.
+
+What is left
+============
+
+The share follows from the flow's two blanket margins, which were set because
+global-route parasitics read long nets slower than extraction does
+(``runs/top-eco.rst``): 15 ps of hold margin on every path and 30 ps on every
+early input delay. Both are to be replaced by hold repair on extracted
+parasitics in the ECO stage, which needs the ECO's routing to converge
+(``runs/top-eco.rst``). The hold-buffer share stays open in
+``signoff/pending``.
