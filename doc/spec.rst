@@ -989,7 +989,7 @@ beside its pin.
 
 After the top's tree is built, every tree buffer whose output edge is slower
 than 40 ps at SS is sized up, and each leaf net whose registers arrive more
-than 15 ps before their clock's target at SS is delayed by buffers of its
+than 10 ps before their clock's target at SS is delayed by buffers of its
 driver's type. The target is the mean of the clock's registers for ``cclk``
 and ``hclk``, and the latest leaf for each ``lclkN``, whose insertion limit
 leaves room for it. Where the top's ``lclkN`` registers then arrive later on
@@ -1068,7 +1068,9 @@ so each such chain passes its lane twice. Every scan link longer than 60 um
 gets BUFx4 buffers spread along a path that keeps off the lanes and passes
 them through a channel. Once placement is legal, every other net with loads
 on the far side of a lane from its driver (each lane's reset, ``scan_en``)
-gets a buffer chain through a channel to those loads in the same way.
+loses its placement repair buffers, its loads are grouped within 100 um, and
+each group that lies across a lane or more than 80 um away gets a chain of
+BUFx12 buffers every 80 um along a path clear of the lanes.
 
 In the lane, ``scan_en`` is buffered before placement's repair by slice and
 by unit (distributor, collector, map, configuration, tap), with one BUFx12

@@ -118,9 +118,10 @@ proc point_along {path distance} {
 }
 
 
-# Buffers at the given distances along a path, each feeding the next; the
-# last one's output net is returned. Names are PREFIX_N and PREFIX_net_N.
-proc buffer_path {block master path distances prefix} {
+# Buffers spread evenly along a path, at most STEP apart, the first at its
+# start, each feeding the next; returns the first buffer, the last one's
+# output net and the count. Names are PREFIX_N and PREFIX_net_N.
+proc buffer_path {block master path step prefix} {
     upvar #0 ::sova_hop_count count
     if {![info exists count]} {
         set count 0
@@ -128,9 +129,11 @@ proc buffer_path {block master path distances prefix} {
     set core [$block getCoreArea]
     set width [$master getWidth]
     set height [$master getHeight]
+    set length [path_length $path]
+    set stages [expr {max(1, int(ceil(double($length) / $step)))}]
     set feed ""
-    foreach distance $distances {
-        lassign [point_along $path $distance] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        lassign [point_along $path [expr {$stage * $length / $stages}]] x y
         set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
         set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
         while {[$block findInst "${prefix}_$count"] ne "NULL"} {
@@ -148,5 +151,5 @@ proc buffer_path {block master path distances prefix} {
         set feed $output
         incr count
     }
-    return [list [lindex $chain 0] $feed]
+    return [list [lindex $chain 0] $feed $stages]
 }

@@ -6,91 +6,149 @@ source $::env(SOVA_FLOW_DIR)/scripts/plan.tcl
 
 set block [ord::get_db_block]
 source $::env(SOVA_FLOW_DIR)/scripts/top_lanes.tcl
-set limit  [expr {round([plan_get SOVA_SCAN_SPAN] * $units)}]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set added 0
+set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set chain_step  [expr {round(80.0 * $units)}]
+set group_span  [expr {round(100.0 * $units)}]
 
 # ----------------------------------------------------------------------------
-# Other nets that pass a lane
+# Nets that pass a lane
 # ----------------------------------------------------------------------------
 
 # No top buffer can stand on a lane, and a net whose loads stand on the far
-# side of a lane from its driver runs round it unbuffered: each lane's reset
-# runs from its synchronizer below the lane to the interface registers above
-# it (0.395 ns of slew at SS against 0.32 on make-signoff-1), and scan_en
-# enters between lanes 1 and 2. After legalization, the loads that no L path
-# reaches clear of the lanes get a buffer chain to their centre through a
-# channel, and later repair buffers the net on their side.
-proc across_sinks {net from lanes} {
-    set across {}
+# side of a lane from its driver runs round it: each lane's reset runs from
+# its synchronizer below the lane to the interface registers above it and to
+# the host's synchronizer in the core, and placement's repair had left one
+# stretch of it unbuffered round lane 0 (0.395 ns of slew at SS against 0.32
+# on make-signoff-1). After legalization, such a net's repair buffers are
+# taken out, and each group of its loads within 100 um that no L path reaches
+# clear of the lanes, and each other group more than 80 um away, gets a chain
+# of BUFx12 every 80 um along a clear path. Later repair buffers the rest.
+# A chain for all the far loads together, led to their centre, cost lane 0's
+# reset 300 ps on its way to the host.
+proc is_repair_buffer {inst} {
+    return [expr {[regexp {^place[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+# Loads of a net through placement's repair buffers
+proc tree_loads {net} {
+    set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
-        lassign $from x1 y1
-        lassign [box_centre [$iterm getBBox]] x2 y2
-        if {[path_hits [list $from [list $x2 $y1] [list $x2 $y2]] $lanes] > 0
-            && [path_hits [list $from [list $x1 $y2] [list $x2 $y2]] $lanes] > 0} {
-            lappend across $iterm
+        set inst [$iterm getInst]
+        if {[is_repair_buffer $inst]} {
+            set loads [concat $loads [tree_loads [[$inst findITerm Y] getNet]]]
+        } else {
+            lappend loads $iterm
         }
     }
-    return $across
+    return $loads
+}
+
+proc remove_tree {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_repair_buffer $inst]} {
+            set output [[$inst findITerm Y] getNet]
+            remove_tree $output
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+    }
+}
+
+proc is_across {from iterm lanes} {
+    lassign $from x1 y1
+    lassign [box_centre [$iterm getBBox]] x2 y2
+    return [expr {[path_hits [list $from [list $x2 $y1] [list $x2 $y2]] $lanes] > 0
+                  && [path_hits [list $from [list $x1 $y2] [list $x2 $y2]] $lanes] > 0}]
 }
 
 set crossing_nets 0
+set added 0
+# By name, since taking a repair tree out removes nets further on the list
+set names {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [string match scan_hop_net_* [$net getName]]} {
+    lappend names [$net getName]
+}
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(scan|lane)_hop_net_} $name]} {
         continue
     }
-    set clocked 0
+    set skip 0
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            set clocked 1
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"
+            || ([$iterm isOutputSignal] && ([is_repair_buffer $inst] || [string match TIE* [[$inst getMaster] getName]]))} {
+            set skip 1
             break
         }
     }
-    if {$clocked} {
+    set from [driver_point $net]
+    if {$skip || $from eq ""} {
         continue
     }
-    set tied 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            set tied 1
+    set loads [tree_loads $net]
+    set across {}
+    foreach iterm $loads {
+        if {[is_across $from $iterm $lanes]} {
+            lappend across $iterm
         }
     }
-    set from [driver_point $net]
-    if {$tied || $from eq ""} {
-        continue
-    }
-    set across [across_sinks $net $from $lanes]
     if {[llength $across] == 0} {
         continue
     }
-    set xs 0
-    set ys 0
-    foreach iterm $across {
-        lassign [box_centre [$iterm getBBox]] x y
-        incr xs $x
-        incr ys $y
+
+    # Loads back on the net itself, far groups behind chains of their own
+    remove_tree $net
+    foreach iterm $loads {
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+        }
     }
-    set to [list [expr {$xs / [llength $across]}] [expr {$ys / [llength $across]}]]
-    set path [clear_path $from $to $lanes $srams $channels]
-    if {$path eq ""} {
-        utl::warn FLW 917 "No path clear of the lanes for net [$net getName]."
-        continue
-    }
-    set length [path_length $path]
-    set count [expr {max(1, int(ceil(double($length) / $limit)))}]
-    set distances {}
-    for {set stage 0} {$stage < $count} {incr stage} {
-        lappend distances [expr {($stage + 1) * $length / ($count + 1)}]
-    }
-    lassign [buffer_path $block $buffer_master $path $distances lane_hop] first feed
-    [$first findITerm A] connect $net
-    incr added $count
-    foreach iterm $across {
-        $iterm disconnect
-        $iterm connect $feed
+    foreach group [split_pins $loads 1000000 $group_span] {
+        set xs 0
+        set ys 0
+        set far 0
+        foreach iterm $group {
+            lassign [box_centre [$iterm getBBox]] x y
+            incr xs $x
+            incr ys $y
+            if {[is_across $from $iterm $lanes]} {
+                set far 1
+            }
+        }
+        # The chain ends at the load nearest the group's centre, which may
+        # itself lie on a lane.
+        set cx [expr {$xs / [llength $group]}]
+        set cy [expr {$ys / [llength $group]}]
+        set to ""
+        foreach iterm $group {
+            lassign [box_centre [$iterm getBBox]] x y
+            set gap [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$to eq "" || $gap < $nearest} {
+                set nearest $gap
+                set to [list $x $y]
+            }
+        }
+        if {!$far && abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) <= $chain_step} {
+            continue
+        }
+        set path [clear_path $from $to $lanes $srams $channels]
+        if {$path eq ""} {
+            utl::warn FLW 917 "No path clear of the lanes for net [$net getName]."
+            continue
+        }
+        lassign [buffer_path $block $chain_master $path $chain_step lane_hop] first feed stages
+        [$first findITerm A] connect $net
+        incr added $stages
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $feed
+        }
     }
     incr crossing_nets
 }

@@ -66,15 +66,9 @@ foreach sink $sinks {
         utl::warn FLW 916 "No path clear of the lanes for scan link [$sink getName]."
         continue
     }
-    set length [path_length $path]
-    set count [expr {int(ceil(double($length) / $limit))}]
-    set distances {}
-    for {set stage 0} {$stage < $count} {incr stage} {
-        lappend distances [expr {$stage * $length / $count}]
-    }
-    lassign [buffer_path $block $buffer_master $path $distances scan_hop] first feed
+    lassign [buffer_path $block $buffer_master $path $limit scan_hop] first feed stages
     [$first findITerm A] connect $net
-    incr added $count
+    incr added $stages
     $sink disconnect
     $sink connect $feed
     incr buffered

@@ -94,13 +94,14 @@ export SOVA_GATE_SPAN := 40
 export SOVA_GATE_CELL := ICGx4_ASAP7_75t_L
 
 # After the tree: buffers with an edge slower than 40 ps at SS are sized up;
-# leaves are balanced to within 15 ps of their target, which for the lane
+# leaves are balanced to within 10 ps of their target (with 15, cclk's skew
+# was 81.3 ps at the tree stage of make-signoff-2's first top), which for the lane
 # clocks is the latest leaf; the lane's pin is delayed to the top's
 # registers as long as its latest register stays within 550 ps of the pin
 # (the specification's 560 less 10). cclk's tree starts at a BUFx16f beside
 # its pin (runs/top-cts.rst, top-cts-7 to top-cts-10).
 export SOVA_CLOCK_DRIVER_SLEW := 40
-export SOVA_BALANCE_WINDOW    := 15
+export SOVA_BALANCE_WINDOW    := 10
 export SOVA_BALANCE_TO_LATEST := lclk0 lclk1 lclk2 lclk3
 export SOVA_LANE_LATEST       := 550
 export SOVA_CLOCK_ROOT_PORTS  := cclk
