@@ -193,9 +193,10 @@ table gives the findings.
      - The specification did not state which cells are held in the core
        before global placement, and no run measured the read path after the
        change.
-     - Section 12.5 states the read cones. The next top run records the cone
+     - Section 12.5 states the read cones. The run record gives the cone
        size and the read path's slack.
-     - run record of the next top build
+     - ``runs/tap-fifo-read.rst`` (251 cells a lane; read path +592.4 ps at
+       placement)
    * - T3
      - minor
      - The placement script's messages shared their numbers with two other

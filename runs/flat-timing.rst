@@ -94,4 +94,4 @@ Fix: the top's flow constraints give the lane's view an early derate of
 0.92 (``SOVA_LANE_EARLY_DERATE``), 0.03 below the SDC's 0.95, which is 8 ps
 on a 272 ps arc, so that the flow repairs these captures against the flat
 figure. Sign-off and flat timing keep the SDC's derates. The figures after
-the fix come from the next build of the top (``runs/make-signoff.rst``).
+the fix come from make-signoff-2 (``runs/make-signoff.rst``).

@@ -13,9 +13,9 @@ in make-signoff-1, against the specification's limit of under 8%
 traced through buffers to the start and end of its path and counted by class
 (odb probe on the flow's databases in ``/var/cache``, no timing):
 
-==============================  =====================  =====================
-class                           top-route-4, routed    next build, global route
-==============================  =====================  =====================
+==============================  =====================  ==========================
+class                           top-route-4, routed    make-signoff-2, first top
+==============================  =====================  ==========================
 into a scan flop's SI           2,158 (157.3 um2)      2,290 (166.9 um2)
 register to register            2,119 (154.5 um2)      1,790 (130.5 um2)
 from ``smpN_*`` ports           620 (45.2 um2)         616 (44.9 um2)
@@ -26,10 +26,11 @@ from AHB ports                  222 (16.2 um2)         241 (17.6 um2)
 from ``scan_lane_in`` ports     74 (5.4 um2)           63 (4.6 um2)
 other ports                     45 (3.3 um2)           47 (3.4 um2)
 total                           6,318 (460.6 um2)      6,442 (469.6 um2)
-==============================  =====================  =====================
+==============================  =====================  ==========================
 
-The next build is the one of ``runs/make-signoff.rst``; its lane outputs
-carry more buffers because the flow now times the lane's view with the early
+The second column is the first top built for make-signoff-2 (commit
+2c3630a, at global route; it was replaced before routing by the build of
+``runs/make-signoff.rst``). Its lane outputs carry more buffers because the flow now times the lane's view with the early
 derate that flat timing asks for (``runs/flat-timing.rst``). The ports'
 share, which the flow's 30 ps tightening of every early input delay
 (``SOVA_PORT_HOLD_MARGIN``) sets, is 14 to 15% of the area. Scan links and
@@ -38,7 +39,7 @@ register-to-register paths are two thirds.
 Scan links
 ==========
 
-Of the 1,759 scan links with hold buffers in the next build, 1,340 are in
+Of the 1,759 scan links with hold buffers in that build, 1,340 are in
 the ``cclk`` chains, nearly all between flops on different leaf nets of the
 tree. A link from a flop on an early leaf to one on a later leaf has only the
 flop's clock-to-output at FF (30 to 38 ps) against the hold time, the 8 ps
@@ -50,7 +51,7 @@ the wrong direction already needs a buffer:
    u_lane_if1/u_tap_fifo/rd_data[10]$_DFFE_PN_/QN -> u_lane_if0/u_tap_fifo/rd_data[12]$_DFFE_PN_/SI
      launch clock 178.71 ps, capture clock 205.16 ps, clock-to-output 37.79 ps, slack +15.01 after repair
 
-A trial on the next build's tree database reordered the flops of each
+A trial on that build's tree database reordered the flops of each
 ``cclk`` and ``hclk`` chain after the tree, by bands of slow-corner arrival
 (latest first) and by rows within a band, and repaired hold again with the
 flow's margin:
