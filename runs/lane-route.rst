@@ -102,3 +102,52 @@ routed one of ``lane-route``. The miss stays in ``signoff/pending``. What would
 close it: repair the lane at global route with a slew margin (the top now
 uses ``SLEW_MARGIN = 20``), or find why the ECO's routing grows violations on
 untouched nets before running it again.
+
+Routing time (make-signoff-2)
+=============================
+
+The lane's detailed route took 2 h 46 min on 8 threads in make-signoff-1, of
+which the first two iterations took 35 and 51 minutes. Its guides put most of
+the wire on the lowest layers, with the platform's stock derating of 0.25 on
+every layer:
+
+.. code-block:: text
+
+   M2              528824        267302           50.55%
+   M3              791413        310983           39.29%
+   M4              607760        142532           23.45%
+   M5              584019         22123            3.79%
+   M6              371076          5310            1.43%
+
+``flow/scripts/route_layers.tcl`` now sets the global router's derating per
+layer (``SOVA_LAYER_ADJUSTMENT``: 0.6, 0.45, 0.2, 0.15 and 0.15 on M2 to M6)
+at global routing, so that placement does not read it. On make-signoff-1's
+lane tree the change moved M2's demand to 162,917 and M5's to 62,247, with no
+overflow. The lane also routes on 12 threads now (``LANE_ROUTE_CORES``),
+since the top's stages beside it take three. In make-signoff-2:
+
+.. code-block:: text
+
+   M2              257322        162370           63.10%
+   M3              539957        272372           50.44%
+   M4              614024        236949           38.59%
+   M5              651544         65638           10.07%
+   M6              423096         13917            3.29%
+
+===========================  ===================  ===================
+detailed route               make-signoff-1       make-signoff-2
+===========================  ===================  ===================
+threads                      8                    12
+iteration 0 violations       30,553 (35 min)      24,405 (21 min)
+iteration 1                  4,092 (51 min)       2,996 (32 min)
+iteration 2                  2,592 (42 min)       1,699 (22 min)
+iteration 3                  86 (21 min)          51 (11 min)
+last iterations              18, 18, 0 (17 min)   15, 10, 0 (6 min)
+elapsed                      2 h 46 min           1 h 31 min
+CPU time                     21 h 18 min          16 h 59 min
+peak memory                  28.1 GB              29.6 GB
+===========================  ===================  ===================
+
+CPU time fell by a fifth with the derating alone, and the elapsed time by
+45% with the threads as well. How much of each is the derating was not
+separated by a run at the same thread count.

@@ -127,3 +127,34 @@ a fresh detailed route does (about an hour on 8 threads); that version has
 not run yet, and ``top-eco`` is not part of ``make signoff``. The lane's
 slew ECO (``lane-eco``, ``runs/lane-route.rst``) left the old wires in place
 too, which likely explains its growth to 8,473 violations.
+
+The cause of top-eco-1's growth (probes on top-route-4)
+=======================================================
+
+The same routed top (top-route-4's ``6_final.odb``, the lane's routed views)
+was given to the detailed router in a session of its own with each step of
+the ECO added or left out, and only the first tenth of the router's first
+pass was watched (2 threads each, ``/var/cache`` probes):
+
+==========================================================  =========================
+session before ``detailed_route``                           violations at 10%
+==========================================================  =========================
+database read, nothing else                                 51 (93 at 20%)
+extraction, repairs, legalization, touched nets' wires      28,345
+removed, incremental global route (the ECO as it was)
+the same with no repair and no edit (0 cells, 0 nets)       28,655
+no repair, no extraction (fillers removed, incremental      51
+global route)
+no repair, no incremental global route (with extraction)    28,655
+==========================================================  =========================
+
+The extraction is the cause. OpenRCX rewrites the wires that it reads in the
+session's database, and the router then reads the unchanged block as
+violations everywhere. The fillers, the incremental global route and the
+edits themselves make no difference at this point. ``top_eco.tcl`` now
+extracts the routed top in a session of its own (``SOVA_ECO_STEP=extract``)
+and writes the SPEF, which the repair session reads, and it writes the
+repaired database before its closing extraction. Routing again only the nets
+whose pins changed or moved is the default once more
+(``SOVA_ECO_REROUTE=touched``); ``all`` keeps the full reroute from the
+guides.

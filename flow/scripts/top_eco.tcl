@@ -29,14 +29,27 @@ file mkdir $out_dir
 # Extraction
 # ----------------------------------------------------------------------------
 
-# The cut resistances of the platform's RC settings, in ohms, set on the
-# technology's layers, which is where the extractor reads them
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# The extractor rewrites the wires it reads in the session's database, and
+# the detailed router then read the unchanged block as 28,655 violations a
+# tenth of the way into its first pass, against 51 without the extraction
+# (top-eco probes). So the block is extracted in a session of its own
+# (SOVA_ECO_STEP=extract), and the repair session reads the SPEF.
+proc extract_block {spef} {
+    # The cut resistances of the platform's RC settings, in ohms, set on
+    # the technology's layers, which is where the extractor reads them
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/eco_before.spef
+
+if {$::env(SOVA_ECO_STEP) eq "extract"} {
+    extract_block $out_dir/eco_before.spef
+    puts "top_eco: wrote $out_dir/eco_before.spef"
+    exit
+}
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $out_dir/eco_before.spef
 }
@@ -218,12 +231,16 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+write_db  $out_dir/6_1_fill.odb
+write_sdc -no_timestamp $out_dir/6_1_fill.sdc
+puts "top_eco: wrote $out_dir/6_1_fill.odb"
+
 # ----------------------------------------------------------------------------
 # Figures after the ECO, on a new extraction
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/eco_after.spef
+# After the database is written, so that the extractor's changes stay out of it
+extract_block $out_dir/eco_after.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $out_dir/eco_after.spef
 }
@@ -231,7 +248,3 @@ eco_summary after
 report_check_types -max_slew -violators > $::env(REPORTS_DIR)/6_eco_slew_after.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $::env(REPORTS_DIR)/6_eco_hold_after.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $::env(REPORTS_DIR)/6_eco_setup_after.rpt
-
-write_db  $out_dir/6_1_fill.odb
-write_sdc -no_timestamp $out_dir/6_1_fill.sdc
-puts "top_eco: wrote $out_dir/6_1_fill.odb"
