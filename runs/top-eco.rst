@@ -158,3 +158,33 @@ repaired database before its closing extraction. Routing again only the nets
 whose pins changed or moved is the default once more
 (``SOVA_ECO_REROUTE=touched``); ``all`` keeps the full reroute from the
 guides.
+
+top-eco-2 (the new form on top-route-4)
+---------------------------------------
+
+``top_eco.tcl`` in its new form on the same top (2 threads, ``/var/cache``
+probe, routing only the touched nets):
+
+.. code-block:: text
+
+   top_eco: before setup 9.9 ps, hold -10.7 ps, 3 slew violations
+   [INFO RSZ-0034] Found 17 slew violations.
+   [INFO RSZ-0038] Inserted 9 buffers in 16 nets.
+   [INFO RSZ-0032] Inserted 116 hold buffers.
+   top_eco: 128 cells moved or new, 129 nets to route again
+   [INFO DRT-0157] Number of guides:     346099
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 131 violations.
+       Completing 30% with 615 violations.
+       Completing 50% with 1139 violations.
+       Completing 70% with 1300 violations.
+
+Setup before the repairs reads +9.9 ps, as sign-off read it on this layout.
+Hold reads -10.7 ps because the ECO reads the flow's constraints, with the
+30 ps tightening of the early input delays. The first pass no longer
+explodes (1,300 violations at 70%, against 441,891 at 30% in top-eco-1), but
+it was stopped there, since it held 18.7 GB while the lane's sign-off run of
+make-signoff-2 reached 22.8 GB and the machine had no memory left. Whether
+the later passes close the violations, and how long the ECO takes with more
+threads, is not measured. ``top-eco`` stays out of ``make signoff`` until
+it has run to the end once.
