@@ -47,10 +47,16 @@ top-cts-7..10       top     clock tree    n/m        n/m       n/m       n/m    
 top-route-4         top     GDS           +9.9 (2)   0         +2.4 (2)  0          0      5,090.7 + macros
 top-cts-11          top     clock tree    n/m        n/m       n/m       n/m        n/m    see record
 make-signoff-1      both    sign-off      -5.8       -5.8      +6.7      n/a        0      5,117.2 + macros (top)
+top-place-4         top     detailed pl.  +36.8      0         n/m       n/m        n/m    n/m
+top-eco-2           top     ECO routing   +9.9 (1)   n/m       -10.7 (1) n/a        n/m    stopped
+make-signoff-2      lane    sign-off      +23.1      0         +1.1      0          0      13,150.4
+make-signoff-2      top     sign-off      +22.0      0         -2.1      0          0      5,205.9 + macros
 ==================  ======  ============  =========  ========  ========  =========  =====  ==============
 
-(1) Before the ECO's repairs, on its own extraction of top-route-3; the
-repairs reached +14.1 ps and +8.1 ps before routing, which did not converge.
+(1) Before the ECO's repairs, on its own extraction (top-eco-1 of
+top-route-3, top-eco-2 of top-route-4); top-eco-1's repairs reached +14.1 ps
+and +8.1 ps before routing, which did not converge, and top-eco-2 was
+stopped in its first routing pass.
 (2) ``signoff run --only slack,clocks,electrical`` over both modes and all
 corners; the other checks were not run on this layout.
 
@@ -78,3 +84,14 @@ The records of the runs that decided something follow.
 * ``make-signoff.rst``: the first ``make signoff`` from an empty build folder.
 * ``top-cts.rst`` also holds the arrival table of top-route-3 and top-cts-6
   to top-cts-10 (sized gates, delayed lane pin, balance targets, cclk root).
+* ``make-signoff.rst`` also holds make-signoff-2: the lane's SIGNOFF PASS,
+  the top's two remaining misses and the stage times.
+* ``tap-fifo-read.rst``: the tap FIFO's read path across the die, and the
+  placement of its read multiplexer (top-place-4 is that trial placement).
+* ``slew.rst``: the lane's scan enable by slice and unit, and the top's nets
+  across lanes.
+* ``flat-timing.rst``: port budgets in flat timing, and the lane's views
+  against flat timing per pin class.
+* ``hold-buffers.rst``: where the top's hold buffers sit, by path class.
+* ``top-eco.rst`` also holds the cause of top-eco-1's growth and top-eco-2.
+* ``lane-route.rst`` also holds the lane's routing time in make-signoff-2.

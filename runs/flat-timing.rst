@@ -95,3 +95,14 @@ Fix: the top's flow constraints give the lane's view an early derate of
 on a 272 ps arc, so that the flow repairs these captures against the flat
 figure. Sign-off and flat timing keep the SDC's derates. The figures after
 the fix come from make-signoff-2 (``runs/make-signoff.rst``).
+
+make-signoff-2 then missed hold at sign-off by 2.1 ps on one LLR capture
+(``u_lane1/llr_data[8]`` to ``u_lane_if1/llr_data[8]``, FF). The derate does
+not reach the larger error behind it: the top is built, and its hold
+repaired, on the lane's tree-stage views while the lane routes, and those
+put the pin's clock-to-output at FF at 337.5 ps against 279.2 ps in the
+routed lane's views that sign-off reads (``sova_lane_fast.lib`` of each, at
+the smallest load). Hold at the lane's outputs is therefore repaired against
+a view 58 ps late, and only the top's hold margin covers it. The repair
+belongs in the ECO, which reads the routed lane's views and sign-off's kind
+of extraction (``runs/top-eco.rst``).

@@ -234,3 +234,146 @@ failed is the next work: the lane without port buffers and with its slew
 margin through a complete sign-off run, the top with the tree of top-cts-11,
 and both sign-off runs with the machine to themselves (the lane's own run
 held 22.4 GB).
+
+make-signoff-2
+==============
+
+The second ``make signoff SIGNOFF_RECORD=--record``, in a checkout of its own
+with ``build/`` an empty folder outside it. The lane was built first by its
+own targets (``make lane-abstract-cts lane-clock``, then ``make
+lane-abstract``, commit 61df3c9, from 20:56), and the top's placement, tree
+and global route by ``make top-grt`` beside the lane's routing. The top was
+built three times while the lane routed: the first (7ddcc35) was stopped to
+add the lane view's early derate (``runs/flat-timing.rst``), and the second
+(2c3630a) missed the crossing bound of lane 0's reset by 61 ps at global
+route, which led to the new form of the lane-crossing step
+(``runs/slew.rst``). The third (0a72514) is the top of this run. ``make
+signoff`` itself started at 23:14 on commit 0438613, which differs from
+0a72514 in records only, and kept both levels by their digests:
+
+.. code-block:: text
+
+   flow_stamp: /var/cache/paxton-sova/wt2/build/flow/sova_lane kept, inputs unchanged (37 files)
+   flow_stamp: /var/cache/paxton-sova/wt2/build/flow/sova_top kept, inputs unchanged (62 files)
+
+Stages
+------
+
+The flow's own elapsed times, by stage (h:min:s):
+
+=====================  ==============  ==============
+stage                  lane            top
+=====================  ==============  ==============
+synthesis              1:45            0:51
+placement              5:07            4:02
+clock tree             6:49            5:28
+global route           10:24           9:46
+detailed route         1:34:49 (12)    34:33 (12)
+fill, report, GDS      3:42            7:15
+views, clock figures   about 5 min     n/a
+=====================  ==============  ==============
+
+The lane took 127 minutes from synthesis to its views (20:56 to 23:04), its
+detailed route 1 h 31 min against 2 h 46 min in make-signoff-1
+(``runs/lane-route.rst``). The top's detailed route took 32.7 minutes of
+router time on 12 threads (55 minutes on 6 in make-signoff-1), with a peak of
+20.9 GB. The top's routing ran alone from 23:18 to 00:00, and the lane's
+sign-off run started at 00:00.
+
+The lane's sign-off run
+-----------------------
+
+``signoff run signoff/sova_lane.toml -j 4 --record``, from 00:00 to 00:50.
+Until 00:19 it shared the machine with top-eco-2 (``runs/top-eco.rst``) and
+a run of CI's flow and early checks in another folder; top-eco-2 was
+stopped when free memory reached zero, while the run's Python process held
+22.8 GB:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 878 s
+   PASS  slack        30 of 30 items passed, 880 s
+   PASS  clocks       10 of 10 items passed, 1414 s
+   PASS  drc          3 of 3 items passed, 2424 s
+   PASS  gatesim      22 of 22 items passed, 2546 s
+   PASS  mutants      2 of 2 items passed, 2665 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sova_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The scan-enable slew of lane-signoff-3 is gone with the enable buffered by
+slice and unit (``runs/slew.rst``). The run's figures, as written to
+``runs/signoff.csv``:
+
+=========================  ==================  ==================
+figure                     lane-signoff-3      make-signoff-2
+=========================  ==================  ==================
+setup slack, worst         +13.1 ps            +23.1 ps
+hold slack, worst          +1.3 ps             +1.1 ps
+power (bench workload)     44.73 mW            44.39 mW
+cell area                  13,164.2 um2        13,150.4 um2
+wire length                426,742 um          425,725 um
+electrical (slew)          48 pins over        pass
+verdict                    OPEN                SIGNOFF PASS
+=========================  ==================  ==================
+
+The top's sign-off run
+----------------------
+
+``signoff run signoff/sova_top.toml -j 4 --record``, from 00:50 to 02:15,
+alone but for the layout pictures and, from 01:37, the own checks' flat
+timing, cell shares and clock trees run a first time in the same folder:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 539 s
+           fail slew/func/SS: 1 pins over; worst u_lane_if3/u_cfg_channel/_251_/Y 0.3272 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst u_lane_if3/u_cfg_channel/_251_/Y 0.3272 ns (at most 0.32)
+   FAIL  slack        40 of 42 items passed, 543 s
+           fail hold/func/FF: -0.002096 ns (at least 0), u_lane1/llr_data[8] to u_lane_if1/llr_data[8]$_DFF_P_/D; 1 of 11114 endpoints miss, by 0.002096 ns in all
+           fail hold/shift/FF: -0.002096 ns (at least 0), u_lane1/llr_data[8] to u_lane_if1/llr_data[8]$_DFF_P_/D; 1 of 11114 endpoints miss, by 0.002096 ns in all
+   PASS  clocks       40 of 40 items passed, 1303 s
+   PASS  ir           2 of 2 items passed, 1871 s
+   PASS  gatesim      22 of 22 items passed, 2080 s
+   PASS  drc          3 of 3 items passed, 5338 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL sova_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The four misses of make-signoff-1 that this build set out to close are
+closed at sign-off: the tap FIFO's setup (worst setup now +22.0 ps, on a
+delay-line address in the core), the data slew of the lane crossings, bank
+1's clock slew (worst clock pin 32.1 ps at TT, against 60) and ``levels``,
+which passes on the lane's own SIGNOFF PASS of the same GDS. Two new misses
+are left. One LLR capture at the top misses hold by 2.1 ps at FF: the flow
+repaired it against the lane's tree-stage views, which put that pin's
+clock-to-output at 337.5 ps where the routed lane's views that sign-off reads
+give 279.2 ps (``runs/flat-timing.rst``). A gate output in lane 3's
+configuration channel has 0.327 ns of slew against 0.32 at SS. Both are the
+ECO's work on the routed top (``runs/top-eco.rst``), which has not yet run
+to the end, and both stand in ``signoff/pending``.
+
+=========================  ==================  ==================
+figure                     make-signoff-1      make-signoff-2
+=========================  ==================  ==================
+setup slack, worst         -5.8 ps             +22.0 ps
+hold slack, worst          +6.7 ps             -2.1 ps (1 endpoint)
+data slew over 0.32 ns     3 pins (0.395)      1 pin (0.327)
+clock slew, worst at TT    87.6 ps             32.1 ps
+IR drop VDD / VSS          0.65% / 0.67%       1.29% / 1.29%
+power                      58.82 mW            237.18 mW
+cell area                  5,117.2 um2         5,205.9 um2
+wire length                362,502 um          461,122 um
+levels                     fail (no lane run)  pass
+verdict                    FAIL, 24 passed     FAIL, 27 passed
+=========================  ==================  ==================
+
+The top's power and IR drop now count the four lanes at the lane run's own
+power (44.39 mW each), which make-signoff-1 could not, since its lane run
+was killed. The wire grew by 99 mm; the tap FIFOs' storage outputs, which
+now cross to the core, were estimated at about 100 mm from the placement
+(``runs/tap-fifo-read.rst``), and the lane-crossing chains add to it.
+
+The layout pictures of this run are ``img/top_ms2.png`` and
+``img/lane_ms2.png`` (``make pictures PICTURE_STAGE=6_final``).

@@ -13,18 +13,18 @@ bin in twelve SRAM macros, and fitted into new maps each epoch. The lane
 partition `sova_lane` is hardened once and placed four times under the top
 `sova_top`.
 
-![The routed top: four lanes along the south edge, the cclk core with its twelve SRAM macros in the north-east](runs/img/top_route.png)
+![The routed top of make-signoff-2: four lanes along the south edge, the cclk core with its twelve SRAM macros in the north-east](runs/img/top_ms2.png)
 
 **Status: not signed off.** Both levels are routed to GDS at full size, with
-scan chains stitched by domain and the skew schedule applied, and each has had
-a complete `signoff` run in both modes at the slow, typical and fast corners
-(lane-signoff-3: OPEN, scan-enable slew pending; top-signoff-3). `make
-signoff` has run from an empty build folder (make-signoff-1): its top passes
-hold, IR drop, port skew, LVS, routing, the gate-level benches and the
-equivalence proofs, and misses setup by 5.8 ps on one path, data slew on
-three pins and one bank's clock slew; its lane's sign-off run was ended by
-the memory limit. Later tree changes (top-route-4, top-cts-11) are not yet in
-a full run. The RTL is frozen at commit c9c5a29.
+scan chains stitched by domain and the skew schedule applied. In the second
+`make signoff` (make-signoff-2) the lane gives SIGNOFF PASS, and the top
+fails on two small misses: hold by 2.1 ps at FF on one LLR capture, and data
+slew of 0.327 ns against 0.32 ns on one gate. It passes 27 checks, among
+them setup (+22.0 ps), clock slew, port skew, IR drop, DRC,
+LVS, the gate-level benches, equivalence and `levels`. Of the project's own
+checks, `cclk` skew (82.0 ps against 80), the top's hold-buffer share (9.20%
+against 8%) and flat-timing hold on the same LLR capture (-7.1 ps) miss. The
+RTL is frozen at commit c9c5a29.
 
 ## Targets and measured results
 
@@ -42,55 +42,50 @@ figures use placement parasitics.
 | lane utilization | 54% | 58.49% routed, fill left out | lane-route |
 | top utilization | 52% | 52.65% routed | top-route-3, `check_floorplan` |
 | outline | about 2.5:1 | top 698.544 x 284.58 um (198,792 um2, 2.45); lane 165.456 x 138.78 um | top-signoff-1, lane-signoff-2 |
-| lane setup / hold, all modes and corners | 0 ps or better | +13.1 / +1.3 ps | lane-signoff-3 |
-| top setup / hold, all modes and corners | 0 ps or better | +9.9 / +2.4 ps (top-route-4, `--only slack,clocks,electrical`); -5.8 / +6.7 ps in make-signoff-1 | top-route-4, make-signoff-1 |
-| flat timing, both levels, per clock and mode | 0 ps or better | setup: every clock passes (cclk +9.9 ps); hold: lclkN down to -23.0 ps on scan inputs into lane sample registers (open) | top-route-4, `scripts/flat_timing.tcl` |
-| top gate-level benches, routed netlist | pass | 22 of 22 | top-signoff-3 |
-| lane DRC, LVS, routing, IR drop | clean, 1% drop | pass, VSS 0.43% | lane-signoff-2 |
-| top DRC, LVS, routing | clean | pass | top-signoff-3, make-signoff-1 |
-| top IR drop | 2% | VDD 0.65%, VSS 0.67% | make-signoff-1 |
-| lclk insertion, lane | within 560 ps with the top | 384.5 ps in the routed lane | lane-route |
-| lclkN insertion, top pin to registers | at most 560 ps | 469.3 to 488.5 ps | top-route-4, `check_clock_tree` at SS |
-| lclk skew, offsets excluded | at most 100 ps | lane 74.7 ps; top with lane 94.8 to 122.7 ps (lclk0 and lclk3 open) | lane-route, top-route-4 |
-| cclk insertion / skew | 350 / 80 ps | 358.9 / 88.0 ps (open) | top-route-4 |
-| ACS offsets, -20 / +20 ps | within 20 ps | -25.3 / +27.2 ps | lane-route |
-| histogram read offset, -30 ps | within 20 ps | -19.3 ps | top-route-4 |
-| hold-buffer share | under 8% of cell area | lane 3.58%, top 9.05% (open) | lane-route, top-route-4, `check_cells` |
-| SLVT share | at most 32% | lane 16.23%, top 16.67% | lane-route, top-route-4 |
+| lane setup / hold, all modes and corners | 0 ps or better | +23.1 / +1.1 ps | make-signoff-2 |
+| top setup / hold, all modes and corners | 0 ps or better | +22.0 / -2.1 ps (one LLR capture at FF, open) | make-signoff-2 |
+| flat timing, both levels, per clock and mode | 0 ps or better | setup: every clock passes (cclk +22.0 ps); hold: lclk1 -7.1 ps at FF on the LLR capture that sign-off misses (open) | make-signoff-2, `scripts/flat_timing.tcl` |
+| top gate-level benches, routed netlist | pass | 22 of 22 | make-signoff-2 |
+| lane DRC, LVS, routing, IR drop | clean, 1% drop | pass, VDD 0.29%, VSS 0.40% | make-signoff-2 |
+| top DRC, LVS, routing | clean | pass | make-signoff-2 |
+| top IR drop | 2% | VDD 1.29%, VSS 1.29%, lanes' power counted | make-signoff-2 |
+| lclk insertion, lane | within 560 ps with the top | 373.5 ps in the routed lane | make-signoff-2, `check_clock_tree` |
+| lclkN insertion, top pin to registers | at most 560 ps | 444.5 to 478.8 ps | make-signoff-2, `check_clock_tree` at SS |
+| lclk skew, offsets excluded | at most 100 ps | lane 80.8 ps; top with lane 80.8 to 86.4 ps | make-signoff-2 |
+| cclk insertion / skew | 350 / 80 ps | 344.7 / 82.0 ps (skew open) | make-signoff-2 |
+| ACS offsets, -20 / +20 ps | within 20 ps | -27.6 / +25.9 ps | make-signoff-2 |
+| histogram read offset, -30 ps | within 20 ps | -13.6 ps | make-signoff-2 |
+| hold-buffer share | under 8% of cell area | lane 3.37%, top 9.20% (open) | make-signoff-2, `check_cells` |
+| SLVT share | at most 32% | lane 16.28%, top 15.96% | make-signoff-2 |
 | mutants | 26 of 30 and 14 of 20 | lane 28/30 and 19/20, top 28/30 and 19/20 | lane-signoff-2, top-signoff-3 |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 98.9% / 97.9% | lane-signoff-2, top-signoff-3 |
 | four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | `tests/reset`, 8c554e0 |
 | scan flush | every chain, routed netlists | lane pass (4 chains, 8,150 edges); top pass with the routed lanes (21 chains, 8,284 edges) | lane-signoff, top-signoff (`tests/scan`) |
-| lane sign-off | SIGNOFF PASS | OPEN: 27 checks pass; electrical (SE-pin slew) open | lane-signoff-3 |
-| top sign-off | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, IR drop, routing, gate-level benches, equivalence, rtl, mutants, coverage); setup (-5.8 ps) and levels (no lane run) fail; clocks and electrical open | make-signoff-1 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | make-signoff-2 |
+| top sign-off | SIGNOFF PASS | FAIL: 27 checks pass; slack (hold -2.1 ps, one endpoint) and electrical (one pin at 0.327 ns) fail | make-signoff-2 |
 
 ## Open items
 
-- Lane: 48 scan-enable pins over the Liberty slew limit (389 ps against 320 ps
-  at SS) on lane-signoff-3's layout. The lane now repairs with a 20% slew
-  margin; its first build with it (make-signoff-1) has not had a complete
-  sign-off run, and carried port buffers on its constant outputs that broke
-  structure and equivalence (`runs/make-signoff.rst`). That step now runs at
-  the top only.
-- Top clock trees: on top-route-4, lclk0 and lclk3 skew (122.7 and 113.2 ps
-  against 100 ps), cclk insertion and skew (358.9 / 88.0 ps against 350 /
-  80 ps), the lclk2 and lclk3 port skew at sign-off, and three bank clock
-  pins at 72.4 ps against 60 ps at TT. The tree now estimates its wires as
-  M7 (top-cts-11: every lclkN limit passes at the tree stage, cclk 364.1 /
-  81.3 ps); not yet routed (`runs/top-cts.rst`, `runs/top-route.rst`).
-- Top data slew: three pins over the limit on top-route-4 (worst 391.7 ps),
-  on scan nets that cross a lane.
-- Hold-buffer share: 9.05% of the top's cell area on top-route-4 against 8%.
-- `top-eco` (extraction, repair, routing from the guides) has not run in its
-  present form; `lane-eco` keeps the old wires and is not used.
-- `make signoff` has run once from an empty build folder (make-signoff-1,
-  exit 2): its lane sign-off run was ended by the memory limit, the lane's
-  port-buffer fault broke the scan flush and flat timing, and its top was
-  built before the tree changes of top-cts-7 to top-cts-11. The four-state
-  reset simulation passed.
-- The lane's late ACS group sits 7 ps from its plan, within its tolerance.
-- The lane is above its planned size; the specification records the measured
-  one.
+- Top hold: one LLR capture (`u_lane_if1/llr_data[8]`) misses by 2.1 ps at FF
+  at sign-off and by 7.1 ps in flat timing. The top's flow repairs hold on
+  the lane's tree-stage views, whose clock-to-output at FF is 58 ps later
+  than the routed lane's (`runs/flat-timing.rst`).
+- Top data slew: one gate in lane 3's configuration channel at 0.327 ns
+  against 0.32 ns at SS.
+- Both are the ECO's work. `top-eco` now extracts in a session of its own,
+  which removed the cause of top-eco-1's runaway routing, but it has not run
+  to the end (`runs/top-eco.rst`) and is not part of `make signoff`.
+- `cclk` skew 82.0 ps against 80 ps after routing (insertion passes at
+  344.7 ps).
+- Hold-buffer share at the top 9.20% against 8%: two thirds sit on scan
+  links and register-to-register paths, set by the flow's blanket hold
+  margins, which are to give way to hold repair in the ECO
+  (`runs/hold-buffers.rst`).
+- The tap FIFO's `rd_data` is enabled without its read reset (review finding
+  T1, no functional effect); an RTL change after freeze.
+- `make signoff` took about 6 hours from synthesis to its verdict in
+  make-signoff-2, against a goal of 4.5 (`runs/make-signoff.rst`).
+- The lane's late ACS group sits 6 ps from its plan, within its tolerance.
 
 ## Layout
 
