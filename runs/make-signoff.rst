@@ -377,3 +377,39 @@ now cross to the core, were estimated at about 100 mm from the placement
 
 The layout pictures of this run are ``img/top_ms2.png`` and
 ``img/lane_ms2.png`` (``make pictures PICTURE_STAGE=6_final``).
+
+The project's own checks
+------------------------
+
+``make own-checks`` on the two routed levels, with sign-off's extraction
+(flat timing, cell shares and clock trees had run once before in the same
+folder, from 01:37, with the same results):
+
+.. code-block:: text
+
+   check_floorplan: pass                                                         (lane, top)
+   PASS  lclk insertion 373.5 ps, limit 560 ps (16098 sinks)                      (lane)
+   PASS  lclk skew 80.8 ps with offsets excluded, limit 100 ps
+   PASS  lclk group acs_early offset -27.6 ps, planned -20.0 ps, within 20 ps (2648 sinks)
+   PASS  lclk group acs_late offset +25.9 ps, planned +20.0 ps, within 20 ps (2256 sinks)
+   PASS  lclk0 insertion 478.8 ps, limit 560 ps (281 sinks, u_lane0/lclk at 105.3 ps)   (top)
+   PASS  lclk1 skew 86.4 ps with offsets excluded, limit 100 ps
+   PASS  cclk insertion 344.7 ps, limit 350 ps (3836 sinks)
+   FAIL  cclk skew 82.0 ps with offsets excluded, limit 80 ps
+   PASS  cclk group hist_read offset -13.6 ps, planned -30.0 ps, within 20 ps (72 sinks)
+   PASS  SLVT share 16.28% (14630 of 89854 cells), limit 32%                      (lane)
+   PASS  hold-buffer share 3.37% (6074 buffers, 442.8 of 13150.4 um2), under 8%
+   PASS  SLVT share 15.96% (6339 of 39706 cells), limit 32%                       (top)
+   FAIL  hold-buffer share 9.20% (6571 buffers, 479.0 of 5205.8 um2), under 8%
+   PASS  every loaded net has parasitics                                          (flat timing)
+   FAIL  func   fast   lclk1                  hold         -7.1  u_lane1/u_map/g_symbol[0].u_msb/llr[2]$_SDFF_PN0_/QN -> u_lane_if1/llr_data[8]$_DFF_P_/D
+   PASS  func   slow   cclk                   setup        22.0  u_core/g_lane[3].u_lock/read_index[3]$_SDFFE_PP0P_/QN -> ...
+   PASS  func   slow   path delay             setup        50.4  u_lane_if0/u_tap_fifo/mem[3][2]$_DFFE_PP_/QN -> u_lane_if0/u_tap_fifo/rd_data[2]$_DFFE_PN_/D
+   PASS rtl (38 s)                 four-state reset simulation, control outputs with X 0
+
+Every ``lclkN`` limit now passes after routing (make-signoff-1: lclk0
+insertion 564.3 ps, skew up to 225.2 ps), and so does ``cclk``'s insertion
+(396.3 ps before). ``cclk``'s skew misses by 2.0 ps. Flat timing passes every
+setup, the tap FIFO's crossing included, and every hold but the LLR capture
+that sign-off also misses; the scan-input misses of make-signoff-1 are gone
+(``runs/flat-timing.rst``).

@@ -188,3 +188,34 @@ make-signoff-2 reached 22.8 GB and the machine had no memory left. Whether
 the later passes close the violations, and how long the ECO takes with more
 threads, is not measured. ``top-eco`` stays out of ``make signoff`` until
 it has run to the end once.
+
+top-eco-3 (make-signoff-2's top)
+--------------------------------
+
+The new form on a copy of make-signoff-2's routed top, with the routed
+lane's views (8 threads, ``/var/cache``, outside ``make signoff``):
+
+.. code-block:: text
+
+   top_eco: before setup 22.0 ps, hold -10.5 ps, 1 slew violations
+   [INFO RSZ-0034] Found 8 slew violations.
+   [INFO RSZ-0038] Inserted 2 buffers in 5 nets.
+   [INFO RSZ-0032] Inserted 26 hold buffers.
+   top_eco: 31 cells moved or new, 32 nets to route again
+   [INFO DRT-0199]   Number of violations = 1358.
+   [INFO DRT-0199]   Number of violations = 1212.
+       Completing 40% with 1211 violations.
+   [ERROR DRT-1231] Pin u_core/g_lane\[3\].u_lock/queue_taps\[0\]\[28\]$_DFFE_PP_/SI does not have access point
+   Error: top_eco.tcl, 227 DRT-1231
+
+Setup and the slew count before the repairs equal sign-off's on this top;
+hold reads -10.5 ps against sign-off's -2.1 ps because the ECO reads the
+flow's constraints, whose early input delays are tightened by 30 ps. The
+router kept about 1,200 violations through two passes, though only 32 nets
+were routed again: a fresh session reads some of the routed block as
+violations (the database-only probe above found 93 by a fifth of its first
+pass), and these fell slowly. In the third pass it stopped on a pin of an
+untouched net with no access point, the fault that ``lane_eco.tcl`` answers
+by removing that net's wires and routing again. ``top_eco.tcl`` does not do
+that yet, so the ECO has not run to the end and stays out of ``make
+signoff``.
