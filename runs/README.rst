@@ -49,14 +49,16 @@ top-cts-11          top     clock tree    n/m        n/m       n/m       n/m    
 make-signoff-1      both    sign-off      -5.8       -5.8      +6.7      n/a        0      5,117.2 + macros (top)
 top-place-4         top     detailed pl.  +36.8      0         n/m       n/m        n/m    n/m
 top-eco-2           top     ECO routing   +9.9 (1)   n/m       -10.7 (1) n/a        n/m    stopped
+top-eco-3           top     ECO routing   +22.0 (1)  n/m       -10.5 (1) n/a        1,212  stopped (DRT-1231)
 make-signoff-2      lane    sign-off      +23.1      0         +1.1      0          0      13,150.4
 make-signoff-2      top     sign-off      +22.0      0         -2.1      0          0      5,205.9 + macros
 ==================  ======  ============  =========  ========  ========  =========  =====  ==============
 
 (1) Before the ECO's repairs, on its own extraction (top-eco-1 of
-top-route-3, top-eco-2 of top-route-4); top-eco-1's repairs reached +14.1 ps
-and +8.1 ps before routing, which did not converge, and top-eco-2 was
-stopped in its first routing pass.
+top-route-3, top-eco-2 of top-route-4, top-eco-3 of make-signoff-2's top).
+top-eco-1's repairs reached +14.1 ps and +8.1 ps before routing, which did
+not converge; top-eco-2 was stopped in its first routing pass, and top-eco-3
+stopped in its third.
 (2) ``signoff run --only slack,clocks,electrical`` over both modes and all
 corners; the other checks were not run on this layout.
 
