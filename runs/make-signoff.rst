@@ -413,3 +413,29 @@ insertion 564.3 ps, skew up to 225.2 ps), and so does ``cclk``'s insertion
 setup, the tap FIFO's crossing included, and every hold but the LLR capture
 that sign-off also misses; the scan-input misses of make-signoff-1 are gone
 (``runs/flat-timing.rst``).
+
+The scan flush and the verdict:
+
+.. code-block:: text
+
+   RESULT chains 4, failing 0, edges 8150
+   PASS sova_lane flush
+   RESULT chains 21, failing 0, edges 8284
+   PASS sova_top flush
+   signoff: sova_lane exit 0
+   signoff: sova_top exit 1
+   signoff: own-checks exit 2
+   make signoff end rc=2 Sat Dec 26 03:15:19 UTC 2026 240 min
+
+``make signoff`` took 240 minutes from its start (23:14) to its verdict, with
+both levels' builds already made; from the lane's synthesis (20:56) it was
+6 h 19 min, which includes the two top builds that were replaced while the
+lane routed (about 45 minutes of top work, run beside the lane) and
+15 minutes of restarts. Counting the stages alone, one pass from an empty folder is about 2 h 7 min
+to the lane's views (the top's placement, tree and global route, 22 minutes,
+beside them), 42 minutes for the top's routing and finish, 50 minutes for
+the lane's sign-off, about 90 minutes for the top's (its DRC alone took 89
+minutes, with the other checks beside it) and 60 minutes for the own checks:
+about 6 h 10 min, against the goal of 4.5 hours. With one large job at a
+time no run was killed for memory; the top's DRC and the own checks, which
+run after it, are now the longest steps after the lane's routing.

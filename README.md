@@ -59,8 +59,8 @@ figures use placement parasitics.
 | SLVT share | at most 32% | lane 16.28%, top 15.96% | make-signoff-2 |
 | mutants | 26 of 30 and 14 of 20 | lane 28/30 and 19/20, top 28/30 and 19/20 | lane-signoff-2, top-signoff-3 |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 98.9% / 97.9% | lane-signoff-2, top-signoff-3 |
-| four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | `tests/reset`, 8c554e0 |
-| scan flush | every chain, routed netlists | lane pass (4 chains, 8,150 edges); top pass with the routed lanes (21 chains, 8,284 edges) | lane-signoff, top-signoff (`tests/scan`) |
+| four-state reset simulation | no control output unknown | pass on RTL and the routed top | make-signoff-2 (`tests/reset`) |
+| scan flush | every chain, routed netlists | lane pass (4 chains, 8,150 edges); top pass with the routed lanes (21 chains, 8,284 edges) | make-signoff-2 (`tests/scan`) |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | make-signoff-2 |
 | top sign-off | SIGNOFF PASS | FAIL: 27 checks pass; slack (hold -2.1 ps, one endpoint) and electrical (one pin at 0.327 ns) fail | make-signoff-2 |
 
@@ -83,8 +83,9 @@ figures use placement parasitics.
   (`runs/hold-buffers.rst`).
 - The tap FIFO's `rd_data` is enabled without its read reset (review finding
   T1, no functional effect); an RTL change after freeze.
-- `make signoff` took about 6 hours from synthesis to its verdict in
-  make-signoff-2, against a goal of 4.5 (`runs/make-signoff.rst`).
+- `make signoff` needs about 6 h 10 min of stages from synthesis to its
+  verdict (make-signoff-2), against a goal of 4.5 hours
+  (`runs/make-signoff.rst`).
 - The lane's late ACS group sits 6 ps from its plan, within its tolerance.
 
 ## Layout
