@@ -71,22 +71,21 @@ early:
 # ----------------------------------------------------------------------------
 
 # From an empty build folder, or from one that an interrupted run left (each
-# level's folder is kept while its inputs' content is unchanged): the lane to
-# its tree and views; the lane's routing beside the top's placement, tree and
-# global route; then one large job at a time, since each takes 19 to 28 GB
-# of the machine's 47: the top's routing, the lane's sign-off, the top's
-# sign-off and the project's own post-layout checks. The top's ECO (top-eco)
-# is not part of it yet. Every check runs, and the target fails if any
-# failed. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+# level's folder is kept while its inputs' content is unchanged): the lane
+# to its routed views and clock figures; the lane's sign-off run beside the
+# top's placement, tree and global route on those views; then one large job
+# at a time, since each takes 19 to 28 GB of the machine's 47: the top's
+# routing, its ECO (top-eco), its sign-off and the project's own
+# post-layout checks. Every check runs, and the target fails if any failed.
+# SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?=
 
 signoff:
-	$(MAKE) lane-abstract-cts lane-clock
-	$(MAKE) -j2 lane-abstract top-grt
-	$(MAKE) top-final
-	$(MAKE) signoff-lane
+	$(MAKE) lane-abstract lane-clock
+	$(MAKE) -j2 signoff-lane top-grt
+	$(MAKE) top-eco
 	$(MAKE) signoff-top
 	$(MAKE) signoff-own
 	$(MAKE) signoff-verdict

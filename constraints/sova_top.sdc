@@ -129,28 +129,18 @@ proc port_reference {clock} {
 # are still timed through SI, so the budget leaves the lane its own share.
 set scan_budget [dict get {func 100 shift 2500} $mode]
 
-# The flow repairs input hold against global-route wires, which came out
-# 25 to 38 ps slower than extracted ones on the long port nets
-# (top-signoff-3). It sets SOVA_PORT_HOLD_MARGIN to tighten the early input
-# delays by that much; sign-off reads them as the budget gives them.
-set early_in 0
-if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]
-    && [info exists ::env(SOVA_PORT_HOLD_MARGIN)]} {
-    set early_in [expr {-$::env(SOVA_PORT_HOLD_MARGIN)}]
-}
-
 # Lane interfaces on lclkN
 foreach n $lanes {
     set outside [port_reference lclk$n]
     set samples [get_ports "smp${n}_*"]
     set llrs    [get_ports "llr${n}_*"]
     set_input_delay  {*}$outside -max 400 $samples
-    set_input_delay  {*}$outside -min $early_in $samples
+    set_input_delay  {*}$outside -min 0 $samples
     set_output_delay {*}$outside -max 445 $llrs
     set_output_delay {*}$outside -min 0   $llrs
     for {set bit [expr {4 * $n}]} {$bit < 4 * $n + 4} {incr bit} {
         set_input_delay  {*}$outside -max $scan_budget [get_ports "scan_lane_in\[$bit\]"]
-        set_input_delay  {*}$outside -min $early_in     [get_ports "scan_lane_in\[$bit\]"]
+        set_input_delay  {*}$outside -min 0            [get_ports "scan_lane_in\[$bit\]"]
         set_output_delay {*}$outside -max $scan_budget [get_ports "scan_lane_out\[$bit\]"]
         set_output_delay {*}$outside -min 0            [get_ports "scan_lane_out\[$bit\]"]
     }
@@ -160,9 +150,9 @@ foreach n $lanes {
 set outside [port_reference cclk]
 set fec [get_ports {fec_dec[*] fec_valid}]
 set_input_delay  {*}$outside -max 500 $fec
-set_input_delay  {*}$outside -min $early_in $fec
+set_input_delay  {*}$outside -min 0 $fec
 set_input_delay  {*}$outside -max $scan_budget [get_ports {scan_core_in[*]}]
-set_input_delay  {*}$outside -min $early_in     [get_ports {scan_core_in[*]}]
+set_input_delay  {*}$outside -min 0            [get_ports {scan_core_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_core_out[*]}]
 set_output_delay {*}$outside -min 0            [get_ports {scan_core_out[*]}]
 
@@ -172,11 +162,11 @@ set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hs
                            ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp ahb_irq}]
 set_input_delay  {*}$outside -max 2200 $ahb_inputs
-set_input_delay  {*}$outside -min $early_in $ahb_inputs
+set_input_delay  {*}$outside -min 0 $ahb_inputs
 set_output_delay {*}$outside -max 2000 $ahb_outputs
 set_output_delay {*}$outside -min 0    $ahb_outputs
 set_input_delay  {*}$outside -max $scan_budget [get_ports scan_host_in]
-set_input_delay  {*}$outside -min $early_in     [get_ports scan_host_in]
+set_input_delay  {*}$outside -min 0            [get_ports scan_host_in]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_host_out]
 set_output_delay {*}$outside -min 0            [get_ports scan_host_out]
 
@@ -186,7 +176,7 @@ set add {}
 foreach clock $clocks {
     set outside [port_reference $clock]
     set_input_delay {*}$outside -max $scan_budget {*}$add [get_ports scan_en]
-    set_input_delay {*}$outside -min $early_in -add_delay [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
     set add -add_delay
 }
 

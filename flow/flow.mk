@@ -13,9 +13,9 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
                  BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 
 # Thread counts are pinned per level and for each level's routing, since a
-# run repeats exactly only at the same count. make signoff routes the lane
-# beside the top's placement, tree and global route, which take three
-# threads then, and routes the top alone.
+# run repeats exactly only at the same count. make signoff builds the top's
+# placement, tree and global route beside the lane's sign-off run (four
+# jobs) on three threads, and routes the top and runs its ECO alone.
 LANE_CORES       ?= $(FLOW_CORES)
 LANE_ROUTE_CORES ?= 12
 TOP_CORES        ?= 3
@@ -47,15 +47,16 @@ TOP_RESULTS   := $(FLOW_BUILD)/sova_top/results/asap7/sova_top/base
 LANE_ABSTRACT := $(FLOW_BUILD)/sova_lane/abstract
 LANE_PLACED   := $(FLOW_BUILD)/sova_lane/abstract_place
 LANE_TREE     := $(FLOW_BUILD)/sova_lane/abstract_cts
-LANE_CLOCK    := $(FLOW_BUILD)/sova_lane/clock_tree_cts.txt
+LANE_CLOCK    := $(FLOW_BUILD)/sova_lane/clock_tree_routed.txt
 
-# The top is built on the views of the lane's clock-tree database, so that
-# it can be placed and routed while the lane routes. Its pins and outline
-# are the routed lane's, and sign-off times the top on the routed lane's
-# views. The flow redoes every top stage when the views change, since they
-# are inputs of its synthesis. CI's early checks build the top's netlist on
-# the placed lane's views instead.
-TOP_VIEWS ?= $(LANE_TREE)
+# The top is built on the routed lane's views and clock figures, the ones
+# that sign-off reads. Built on the tree-stage views, which read the lane's
+# clock-to-output 18% later than the routed ones at FF and SS (make-signoff-2:
+# 337.5 against 279.2 ps on llr_data[8] at FF), the top was hold-repaired
+# short on the lane's outputs. The flow redoes every top stage when the views
+# change, since they are inputs of its synthesis. CI's early checks build the
+# top's netlist on the placed lane's views instead.
+TOP_VIEWS ?= $(LANE_ABSTRACT)
 
 # Inputs of each level, whose digest decides whether a build folder is kept
 # (flow/scripts/flow_stamp.sh): its files, and the thread count and barred
@@ -126,13 +127,15 @@ lane-abstract-cts: lane-cts
 lane-abstract: $(if $(filter eco,$(LANE_FINAL_VARIANT)),lane-eco,lane-final)
 	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=6_final LANE_VIEW_DIR=$(LANE_ABSTRACT) LANE_VIEW_VARIANT=$(LANE_FINAL_VARIANT)
 
-# The lane's tree, measured for its figures file, which the top's tree
-# reads. The build goes on when a limit is missed, since make signoff judges
-# the routed lane's tree again, but not without the file.
-lane-clock: lane-cts
+# The routed lane's tree, measured on the flow's extraction for its figures
+# file, which the top's tree reads. The build goes on when a limit is
+# missed, since make signoff judges the lane's tree again on sign-off's
+# extraction, but not without the file.
+lane-clock: $(if $(filter eco,$(LANE_FINAL_VARIANT)),lane-eco,lane-final)
 	rm -f $(LANE_CLOCK)
-	-$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_cts \
-	    SOVA_CHECK_DB=4_cts.odb SOVA_LANE_CLOCK=$(LANE_CLOCK)
+	-$(LANE_FINAL_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_routed \
+	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(FLOW_BUILD)/sova_lane/results/asap7/sova_lane/$(LANE_FINAL_VARIANT)/6_final.spef \
+	    SOVA_LANE_CLOCK=$(LANE_CLOCK)
 	test -f $(LANE_CLOCK)
 
 lane-views:
@@ -177,18 +180,27 @@ top-final: top-route
 
 # Hold, slew and setup ECO on the routed top (flow/scripts/top_eco.tcl) on
 # its own extraction and the routed lane's views, then the flow's final
-# report and GDS on its result, under FLOW_VARIANT=eco
+# report and GDS on its result, under FLOW_VARIANT=eco. Its repair runs
+# with the routing thread count.
+#
+# Only new and resized cells move, but every signal net is routed again
+# from its guides (SOVA_ECO_REROUTE=all). With the old wires kept and only
+# the touched nets removed, the router's first passes still swept the whole
+# top at 15 minutes each, stayed near 1,200 violations and stopped on a pin
+# without access point (top-eco-4), while the top's own route from the same
+# guides converges in about 35 minutes on 12 threads.
 TOP_ECO := $(FLOW_BUILD)/sova_top/results/asap7/sova_top/eco
 SOVA_ECO_HOLD_MARGIN       ?= 8
 SOVA_ECO_CLOCK_SLEW        ?= 60
 SOVA_ECO_ROUTE_ITERATIONS  ?= 64
-SOVA_ECO_REROUTE           ?= touched
+SOVA_ECO_REROUTE           ?= all
 
 top-eco: top-final
 	rm -rf $(TOP_ECO)
 	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_extract SOVA_ECO_DIR=$(TOP_ECO) SOVA_ECO_STEP=extract
-	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
+	$(subst NUM_CORES=$(TOP_CORES),NUM_CORES=$(TOP_ROUTE_CORES),$(TOP_FLOW)) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_eco SOVA_ECO_DIR=$(TOP_ECO) SOVA_ECO_STEP=repair SOVA_ECO_HOLD_MARGIN=$(SOVA_ECO_HOLD_MARGIN) \
 	    SOVA_ECO_CLOCK_SLEW=$(SOVA_ECO_CLOCK_SLEW) SOVA_ECO_ROUTE_ITERATIONS=$(SOVA_ECO_ROUTE_ITERATIONS) \
 	    SOVA_ECO_REROUTE=$(SOVA_ECO_REROUTE)
@@ -257,13 +269,16 @@ flat-timing:
 	done; \
 	exit $$status
 
-# Layout pictures for the run records, from a stage's database by DEF
+# Layout pictures for the run records: a stage's cells coloured by unit,
+# without filler, tap and decap cells
 PICTURE_STAGE ?= 6_final
 pictures:
 	mkdir -p $(FLOW_BUILD)/pictures
-	echo 'read_db $(if $(filter 6_final,$(PICTURE_STAGE)),$(FLOW_BUILD)/sova_lane/results/asap7/sova_lane/$(LANE_FINAL_VARIANT),$(LANE_RESULTS))/$(PICTURE_STAGE).odb; write_def $(FLOW_BUILD)/pictures/lane.def' | openroad -exit -no_splash
-	echo 'read_db $(TOP_RESULTS)/$(PICTURE_STAGE).odb; write_def $(FLOW_BUILD)/pictures/top.def' | openroad -exit -no_splash
-	DEF=$(FLOW_BUILD)/pictures/lane.def OUT=$(FLOW_BUILD)/pictures/lane.png WIDTH=900 HEIGHT=760 \
+	PICTURE_DB=$(if $(filter 6_final,$(PICTURE_STAGE)),$(FLOW_BUILD)/sova_lane/results/asap7/sova_lane/$(LANE_FINAL_VARIANT),$(LANE_RESULTS))/$(PICTURE_STAGE).odb \
+	    PICTURE_UNITS=$(FLOW_BUILD)/pictures/lane_units.txt openroad -no_splash -exit $(CURDIR)/scripts/layout_units.tcl
+	PICTURE_DB=$(if $(filter 6_final,$(PICTURE_STAGE)),$(FLOW_BUILD)/sova_top/results/asap7/sova_top/$(TOP_FINAL_VARIANT),$(TOP_RESULTS))/$(PICTURE_STAGE).odb \
+	    PICTURE_UNITS=$(FLOW_BUILD)/pictures/top_units.txt openroad -no_splash -exit $(CURDIR)/scripts/layout_units.tcl
+	UNITS=$(FLOW_BUILD)/pictures/lane_units.txt OUT=$(FLOW_BUILD)/pictures/lane.png WIDTH=900 HEIGHT=930 \
 	    klayout -zz -r $(CURDIR)/scripts/layout_picture.py
-	DEF=$(FLOW_BUILD)/pictures/top.def OUT=$(FLOW_BUILD)/pictures/top.png WIDTH=1400 HEIGHT=570 \
-	    EXTRA_LEF=$(TOP_VIEWS)/sova_lane.lef klayout -zz -r $(CURDIR)/scripts/layout_picture.py
+	UNITS=$(FLOW_BUILD)/pictures/top_units.txt OUT=$(FLOW_BUILD)/pictures/top.png WIDTH=1400 HEIGHT=700 \
+	    klayout -zz -r $(CURDIR)/scripts/layout_picture.py

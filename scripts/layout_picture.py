@@ -1,28 +1,116 @@
 # ============================================================================
-# layout_picture.py : layout picture from a DEF, by KLayout
+# layout_picture.py : layout picture of a level's units, by KLayout
 # ============================================================================
 
-# Run as: klayout -zz -r scripts/layout_picture.py with DEF, OUT, WIDTH and
-# HEIGHT in the environment, and EXTRA_LEF for a hardened block's LEF.
-import glob
+# Run as: klayout -zz -r scripts/layout_picture.py with UNITS, the file of
+# scripts/layout_units.tcl, and OUT, WIDTH and HEIGHT in the environment.
+import math
 import os
+import sys
 
 import pya
 
-platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
-lefs = [platform + "asap7_tech_1x_201209.lef"]
-lefs += sorted(glob.glob(platform + "asap7sc7p5t_28_*_1x_220121a.lef"))
-lefs += [platform + "fakeram_256x64.lef", platform + "fakeregfile_128x64.lef"]
-if os.environ.get("EXTRA_LEF"):
-    lefs.append(os.environ["EXTRA_LEF"])
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs
-options.lefdef_config.macro_resolution_mode = 1
+def fail(message):
+    print("layout_picture: " + message, file=sys.stderr)
+    sys.exit(1)
 
+
+# Units file
+path = os.environ.get("UNITS", "")
+if not os.path.isfile(path):
+    fail("no units file '%s'" % path)
+
+outlines = {}
+units = {}
+boxes = []
+with open(path) as lines:
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if words[0] in ("die", "core"):
+                outlines[words[0]] = pya.DBox(*map(float, words[1:5]))
+            elif words[0] == "unit":
+                units[words[1]] = (int(words[2].lstrip("#"), 16), " ".join(words[3:]))
+            elif words[0] in ("cell", "macro"):
+                boxes.append((words[0], words[1], pya.DBox(*map(float, words[2:6])), " ".join(words[6:])))
+            else:
+                raise ValueError(words[0])
+        except (ValueError, TypeError, IndexError):
+            fail("%s:%d: cannot read '%s'" % (path, number, line.strip()))
+
+if "die" not in outlines or not units or not boxes:
+    fail("%s holds no die, units or cells" % path)
+unknown = {unit for kind, unit, box, name in boxes} - set(units)
+if unknown:
+    fail("%s: cells of undeclared units %s" % (path, ", ".join(sorted(unknown))))
+
+# Scale
+# KLayout draws its default font at a fixed pixel size whatever the zoom,
+# so the legend under the die is laid out in pixels.
+width = int(os.environ["WIDTH"])
+height = int(os.environ["HEIGHT"])
+margin = 12
+row = 22
+rows = math.ceil(len(units) / 2)
+die = outlines["die"]
+scale = max(die.width() / (width - 2 * margin),
+            die.height() / (height - 3 * margin - rows * row))
+left = die.center().x - scale * width / 2
+top = die.top + scale * margin
+window = pya.DBox(left, top - scale * height, left + scale * width, top)
+
+# Shapes
+layout = pya.Layout()
+layout.dbu = 0.001
+picture = layout.create_cell("picture")
+layers = {unit: layout.layer(n + 1, 0) for n, unit in enumerate(units)}
+outline = layout.layer(len(units) + 1, 0)
+legend = layout.layer(len(units) + 2, 0)
+
+# Macros are outlined, and named where the name fits
+for kind, unit, box, name in boxes:
+    picture.shapes(layers[unit]).insert(box)
+    if kind == "macro":
+        picture.shapes(outline).insert(box)
+    if kind == "macro" and box.width() > scale * (10 * len(name) + 12):
+        picture.shapes(legend).insert(pya.DText(name, box.left + scale * 6, box.top - scale * 20))
+for box in outlines.values():
+    picture.shapes(outline).insert(box)
+
+# Legend
+column = (width - 2 * margin) / 2
+for n, (unit, (colour, text)) in enumerate(units.items()):
+    x = window.left + scale * (margin + (n // rows) * column)
+    y = die.bottom - scale * (2 * margin + (n % rows) * row + 14)
+    swatch = pya.DBox(x, y, x + scale * 14, y + scale * 14)
+    picture.shapes(layers[unit]).insert(swatch)
+    picture.shapes(outline).insert(swatch)
+    picture.shapes(legend).insert(pya.DText(text, x + scale * 22, y + scale * 1))
+
+# View
 view = pya.LayoutView()
-view.load_layout(os.environ["DEF"], options, True)
-view.max_hier()
+view.show_layout(layout, False)
+view.clear_layers()
+styles = [(layers[unit], colour, colour, 0) for unit, (colour, text) in units.items()]
+# Texts take text-color; a white frame hides their origin marks
+styles += [(outline, 0x303030, 0x303030, 1), (legend, 0xffffff, 0xffffff, 1)]
+for layer, fill, frame, dither in styles:
+    info = layout.get_info(layer)
+    node = pya.LayerPropertiesNode()
+    node.source = "%d/%d@1" % (info.layer, info.datatype)
+    node.fill_color = fill
+    node.frame_color = frame
+    node.dither_pattern = dither
+    view.insert_layer(view.end_layers(), node)
+
 view.set_config("background-color", "#ffffff")
-view.zoom_fit()
-view.save_image(os.environ["OUT"], int(os.environ["WIDTH"]), int(os.environ["HEIGHT"]))
+view.set_config("grid-visible", "false")
+view.set_config("text-color", "#000000")
+view.set_config("default-font-size", "2")
+view.max_hier()
+view.zoom_box(window)
+view.save_image(os.environ["OUT"], width, height)
+print("layout_picture: %d cells, %d units -> %s" % (len(boxes), len(units), os.environ["OUT"]))

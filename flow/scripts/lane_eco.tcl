@@ -140,37 +140,8 @@ global_route -end_incremental
 # Routing, fill and supplies
 # ----------------------------------------------------------------------------
 
-# On a routed block the router can stop with DRT-1231 (a pin without an
-# access point) on a net that the ECO did not touch: that net's wire is
-# destroyed too and the router runs again, at most eight times.
-set_propagated_clock [all_clocks]
-for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-        tee -variable router_log {
-            detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-        }
-    } message]
-    if {!$failed} {
-        break
-    }
-    if {$attempt >= 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $router_log -> pin_name]} {
-        error "lane_eco: detailed routing failed on attempt $attempt: $message"
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "lane_eco: cannot find the instance of pin $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "lane_eco: attempt $attempt stopped on $pin_name; net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    lappend touched [$net getName]
-}
-if {![design_is_routed]} {
-    error "lane_eco: the design has unrouted nets after the ECO"
-}
+source $::env(SOVA_FLOW_DIR)/scripts/route_eco.tcl
+route_eco lane_eco 64
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -188,9 +188,9 @@ check_placement
 # Routing
 # ----------------------------------------------------------------------------
 
-# Only nets whose pins changed or moved lose their wires; every other net
-# keeps its routing. SOVA_ECO_REROUTE=all removes every signal wire instead
-# and routes the block again from its guides.
+# With SOVA_ECO_REROUTE=all every signal wire is removed and the block is
+# routed again from its guides. With touched, only nets whose pins changed
+# or moved lose their wires.
 array set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -222,12 +222,8 @@ foreach net [$block getNets] {
 puts "top_eco: [array size moved] cells moved or new, $rerouted nets to route again"
 global_route -end_incremental
 
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -droute_end_iter $::env(SOVA_ECO_ROUTE_ITERATIONS) -verbose 1
-if {![design_is_routed]} {
-    error "top_eco: the design has unrouted nets after the ECO"
-}
+source $::env(SOVA_FLOW_DIR)/scripts/route_eco.tcl
+route_eco top_eco $::env(SOVA_ECO_ROUTE_ITERATIONS)
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -10,6 +10,15 @@
 # cclk. Each pin now gets a buffer beside it, fed from the net above its
 # driver, so that it keeps its depth in the tree and the net it shared keeps
 # the load it was sized for.
+#
+# A bank's SRAM clock pins lie behind the bank's clock gate, and there that
+# buffer cost 42 ps at SS (BUFx8 into the pin's 25 fF): make-signoff-2 read
+# bank 6's rclk at 323.7 ps, whose group (hist_read) is planned 30 ps early,
+# and its wclk at 353.9 ps, one buffer level lower, against 271.8 to
+# 344.7 ps for every register; those two set cclk's 82.0 ps of skew. A pin
+# behind a gate now gets a clone of that gate of its own instead, fed as the
+# gate is, beside the pin: one stage after the gate's clock input, as early
+# as a gated pin can be.
 set block [ord::get_db_block]
 set pin_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
@@ -52,32 +61,66 @@ foreach net $tree {
     dict set drivers [$net getName] $driver
 }
 
-# Buffer beside each pin
+# The clock gate above a net, through buffers, or ""
+proc gate_above {net drivers} {
+    while {1} {
+        set driver [dict get $drivers [$net getName]]
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {![dict exists $drivers [$net getName]]} {
+            return ""
+        }
+    }
+}
+
+# Buffer or gate clone beside each pin
 set count 0
+set gated 0
 set emptied {}
 foreach entry $macro_pins {
     lassign $entry iterm net
     set driver [dict get $drivers [$net getName]]
-    set feed $net
+    set gate [gate_above $net $drivers]
     if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-        set feed [[$driver findITerm A] getNet]
         lappend emptied $driver
     }
 
     set tag "sram_clock_[incr count]"
-    set buffer [odb::dbInst_create $block $pin_buffer $tag]
     set leaf [odb::dbNet_create $block "${tag}_net"]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $leaf
+    if {$gate ne ""} {
+        set buffer [odb::dbInst_create $block [$gate getMaster] $tag]
+        foreach pin {CLK ENA SE} {
+            [$buffer findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$buffer findITerm GCLK] connect $leaf
+        incr gated
+    } else {
+        set feed $net
+        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            set feed [[$driver findITerm A] getNet]
+        }
+        set buffer [odb::dbInst_create $block $pin_buffer $tag]
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $leaf
+    }
     $iterm disconnect
     $iterm connect $leaf
 
     # just outside the macro edge nearest the pin
     lassign [$iterm getAvgXY] found x y
     set box [[$iterm getInst] getBBox]
-    set width [$pin_buffer getWidth]
-    set height [$pin_buffer getHeight]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
     set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
                    [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
     switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
@@ -106,4 +149,4 @@ foreach driver [lsort -unique $emptied] {
 global_connect
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 960 "cclk: $count SRAM clock pins behind a [$pin_buffer getName] of their own, $removed drivers left without loads removed."
+utl::info FLW 960 "cclk: $count SRAM clock pins on a driver of their own ($gated on a clone of their clock gate, the rest on a [$pin_buffer getName]), $removed drivers left without loads removed."

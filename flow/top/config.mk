@@ -122,11 +122,12 @@ export SOVA_TREE_TCL := $(SOVA_FLOW_DIR)/scripts/top_tree.tcl
 # estimates had within the limit: the top repairs with wider margins.
 export HOLD_SLACK_MARGIN := 15
 
-# Early input delays are tightened by this many ps in the flow only (the
-# SDC's port budgets), every port that meets logic gets a buffer after the
-# tree, and buffers that slew repair adds stay through timing repair, which
-# is followed by a last slew repair.
-export SOVA_PORT_HOLD_MARGIN := 30
+# Every port that meets logic gets a buffer after the tree, and buffers that
+# slew repair adds stay through timing repair, which is followed by a last
+# slew repair. Input hold is repaired against the port budgets as sign-off
+# reads them; what global-route wires hide is the ECO's (top-eco), on
+# extracted wires. The flow's former 30 ps tightening of every early input
+# delay set 14 to 15% of the top's hold-buffer area (runs/hold-buffers.rst).
 
 # Early derate of the lane's view in the flow, 0.03 below the SDC's 0.95,
 # since the view's output delays read up to 6.5 ps later than flat timing at
