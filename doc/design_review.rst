@@ -143,7 +143,8 @@ it. A cover marked "planned" does not exist yet.
      - The top's IR-drop analysis counts the SRAMs but no current for the four
        lanes.
      - The top's power analysis counts each lane at its own routed power.
-     - top sign-off ``ir`` (planned, first full pass)
+     - top sign-off ``ir`` of make-signoff-2, which set each of ``u_lane0``
+       to ``u_lane3`` at 44.39 mW, the lane's own sign-off power in that run
    * - S6
      - serious
      - Level numbers, Gray bits and LLR sign were undefined between the detector

@@ -31,7 +31,10 @@ RTL is frozen at commit c9c5a29.
 The table gives the specification's targets against what has been measured,
 with the run that measured it (records in `runs/`). Routed figures come from
 `signoff` runs and the project's own checks on their parasitics; tree-stage
-figures use placement parasitics.
+figures use placement parasitics. The SRAM macros have a typical view only,
+so the top's figures that rest on them (timing to and from the SRAM pins,
+the `cclk` figures that count the SRAM clock pins, the top's power and IR
+drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
