@@ -219,3 +219,39 @@ untouched net with no access point, the fault that ``lane_eco.tcl`` answers
 by removing that net's wires and routing again. ``top_eco.tcl`` does not do
 that yet, so the ECO has not run to the end and stays out of ``make
 signoff``.
+
+top-eco-4 (make-signoff-2's top, retry past DRT-1231)
+-----------------------------------------------------
+
+The same top with the DRT-1231 retry of ``lane_eco.tcl`` added and 12
+threads, the SDC read without the flow's port hold margin (``/var/cache``
+trial):
+
+.. code-block:: text
+
+   top_eco: before setup 22.0 ps, hold -10.5 ps, 1 slew violations
+   [INFO RSZ-0038] Inserted 2 buffers in 5 nets.
+   [INFO RSZ-0032] Inserted 24 hold buffers.
+   top_eco: 29 cells moved or new, 30 nets to route again
+   [INFO DRT-0199]   Number of violations = 1357.
+   [INFO DRT-0199]   Number of violations = 1212.
+   [ERROR DRT-1231] Pin u_core/g_lane\[3\].u_lock/queue_taps\[0\]\[28\]$_DFFE_PP_/SI does not have access point
+   top_eco: routing attempt 1 stopped on ...; net u_core/g_lane\[3\].u_lock/_0308_ is routed again
+       Completing 10% with 1255 violations.
+       Completing 20% with 1320 violations.
+
+Hold read -10.5 ps before the repairs with and without the port margin, so
+that figure is the lane view's early derate of the flow's SDC (0.92 on the
+lane's arcs, which flat timing asks for), not the margin. The router's
+passes each swept the whole top in about 15 minutes for 30 touched nets and
+held about 1,200 violations; the same pin stopped the third pass at 40%, and
+the second attempt started again near 1,300 violations. It was stopped after
+35 minutes, the time in which the top's own detailed route converges from
+its guides (34.5 minutes on 12 threads in make-signoff-2).
+
+Routing only the touched nets therefore saves nothing on this router, which
+sweeps every region in its first passes, and it does not converge. The ECO
+now removes every signal wire after the placement edits and routes the top
+again from its guides (``SOVA_ECO_REROUTE=all``), which only new and resized
+cells change; the retry stays in ``flow/scripts/route_eco.tcl`` for both
+levels' ECOs. ``top-eco`` is part of ``make signoff``.
