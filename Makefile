@@ -7,9 +7,9 @@ PYTHON  ?= /usr/bin/python3
 SIGNOFF ?= signoff
 BUILD   := build
 
-.PHONY: all model cases cases-check unit-tests lane-test core-test io-test bench \
+.PHONY: all model cases cases-check unit-tests lane-test core-test io-test bench scan-test \
         check-rtl early ci floorplan-check signoff signoff-lane signoff-top \
-        signoff-own signoff-verdict own-checks clean
+        signoff-own-lane signoff-own-top signoff-verdict own-checks own-checks-lane own-checks-top clean
 
 all: ci
 
@@ -50,6 +50,10 @@ unit-tests: lane-test core-test io-test
 bench:
 	bash tests/bench/run.sh
 
+# Scan flush on the committed cases, faulty ones and scan_en protocol breaches
+scan-test:
+	bash tests/scan/run.sh cases
+
 # ----------------------------------------------------------------------------
 # Sign-off on sources, and early constraint checks
 # ----------------------------------------------------------------------------
@@ -85,9 +89,9 @@ SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) lane-abstract lane-clock
 	$(MAKE) -j2 signoff-lane top-grt
-	$(MAKE) top-eco
+	$(MAKE) -j2 signoff-own-lane top-eco
 	$(MAKE) signoff-top
-	$(MAKE) signoff-own
+	$(MAKE) signoff-own-top
 	$(MAKE) signoff-verdict
 
 signoff-lane:
@@ -100,14 +104,18 @@ signoff-top:
 	$(SIGNOFF) run signoff/sova_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/sova_top; \
 	echo $$? > $(SIGNOFF_OUT)/sova_top.status
 
-signoff-own:
+signoff-own-lane:
 	mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) own-checks; echo $$? > $(SIGNOFF_OUT)/own-checks.status
+	$(MAKE) own-checks-lane; echo $$? > $(SIGNOFF_OUT)/own-checks-lane.status
+
+signoff-own-top:
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) own-checks-top; echo $$? > $(SIGNOFF_OUT)/own-checks-top.status
 
 # A missing status counts as a failure
 signoff-verdict:
 	status=0; \
-	for part in sova_lane sova_top own-checks; do \
+	for part in sova_lane sova_top own-checks-lane own-checks-top; do \
 	    result=$$(cat $(SIGNOFF_OUT)/$$part.status 2>/dev/null || echo missing); \
 	    echo "signoff: $$part exit $$result"; \
 	    [ "$$result" = 0 ] || status=1; \
@@ -116,15 +124,25 @@ signoff-verdict:
 
 # What signoff does not measure: floorplan and chains, clock trees, cell
 # shares, flat timing, the four-state reset simulation and the scan flush.
-own-checks:
+# The lane's part runs beside the top's ECO, the top's after its sign-off.
+own-checks: own-checks-lane own-checks-top
+
+own-checks-lane:
 	status=0; \
 	$(MAKE) floorplan-check LANE_CHECK_DB=6_final.odb || status=1; \
+	$(MAKE) clock-check-lane || status=1; \
+	$(MAKE) cells-check-lane || status=1; \
+	SCAN_LEVELS=sova_lane bash tests/scan/run.sh design || status=1; \
+	exit $$status
+
+own-checks-top:
+	status=0; \
 	$(MAKE) floorplan-check-top TOP_CHECK_DB=6_final.odb || status=1; \
-	$(MAKE) clock-check || status=1; \
-	$(MAKE) cells-check || status=1; \
+	$(MAKE) clock-check-top || status=1; \
+	$(MAKE) cells-check-top || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	bash tests/reset/run.sh all || status=1; \
-	bash tests/scan/run.sh design || status=1; \
+	SCAN_LEVELS=sova_top bash tests/scan/run.sh design || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -137,7 +155,7 @@ include flow/flow.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model cases-check unit-tests check-rtl flow-ci floorplan-check early
+ci: model cases-check unit-tests scan-test check-rtl flow-ci floorplan-check early
 
 clean:
 	rm -rf $(BUILD)/*

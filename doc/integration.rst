@@ -34,7 +34,7 @@ Liberty         one corner per file, each written in a        lane only (slow, f
                 session of its own, without driving cell or   typical), from its placed
                 derates                                       database
 netlist         gate-level Verilog of each level              synthesized and placed,
-                                                              chains not stitched
+                                                              chains stitched
 SPEF            parasitics of each level                      not produced
 SDC             one file per level, selecting ``func`` or     both levels, both modes
                 ``shift``
@@ -105,6 +105,38 @@ each    in, out    100 ps in ``func``,     scan ports and ``scan_en``
 Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF
 load. The pin-to-pin LLR latency is 2D + 134 lane cycles, 150 at D = 8
 (specification, section 4.1).
+
+4.1 Scan enable
+---------------
+
+The test program may change ``scan_en`` only after a clock edge, never at
+one. The change must come at least four functional cycles of each clock that
+``scan_en`` reaches before that clock's next active edge. The table below
+gives these times.
+
+=========  =================  ===========
+clock      functional period  four cycles
+=========  =================  ===========
+``lclkN``  888.6 ps           3.55 ns
+``cclk``   1.0 ns             4 ns
+``hclk``   4 ns               16 ns
+=========  =================  ===========
+
+The slowest clock sets the limit, so ``scan_en`` changes at least 16 ns before
+the next active edge of any clock that it reaches. The edges that must see the
+new value are the capture edge after the last shift and the first shift edge
+after the capture. The edge just before the change must still see the old
+value, so ``scan_en`` is held stable from that edge on. In ``shift`` every
+clock runs at 10 ns, so the test program holds the clocks for at least two
+shift periods around each change, with the change at least 16 ns before the
+edge that follows it.
+
+This protocol is the reason for the multicycle path that the top's flow puts
+on ``scan_en``, four cycles for setup and three for hold, which keeps the hold
+check on the launch edge (specification, section 11.2). The flow counts the
+four cycles on the functional period of each capturing clock, which gives the
+times in the table above. Sign-off holds ``scan_en`` at its mode's value and
+does not time it across a change of mode.
 
 5 Pins
 ======
@@ -209,8 +241,8 @@ synthesis, with the scheduled offsets of the specification's section 12.5, has
 not been run, and its scripts are not yet built. Routing, GDS and sign-off of
 both levels are not done in this trial, so there is no SPEF, no GDS, no timing
 sign-off at any corner, no IR-drop analysis and no DRC or LVS. The scan chains
-are not stitched. The top has no LEF or Liberty view yet. Hold is not yet
-repaired, and the top's placement shows 354 hold violations with ideal clocks
-(specification, section 11.6). The die size above comes from the trial
-placement and will change if the lane's size changes (specification,
-section 9.4).
+are stitched at both levels, four chains in the lane and 21 in the top. The
+top has no LEF or Liberty view yet. Hold is not yet repaired, and the top's
+placement shows 354 hold violations with ideal clocks (specification,
+section 11.6). The die size above comes from the trial placement and will
+change if the lane's size changes (specification, section 9.4).

@@ -75,7 +75,7 @@ TOP_INPUTS  = $(FLOW_SCRIPTS) flow/top/config.mk constraints/sova_top.sdc \
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-abstract lane-abstract-place lane-views lane-clock lane-abstract-cts \
         top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco sdc-check flow-ci floorplan-check floorplan-check-top \
-        clock-check cells-check flat-timing pictures
+        clock-check clock-check-lane clock-check-top cells-check cells-check-lane cells-check-top flat-timing pictures
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -239,24 +239,28 @@ floorplan-check-top:
 	    RUN_LOG_NAME_STEM=check_floorplan SOVA_CHECK_DB=$(or $(TOP_CHECK_DB),3_place.odb)
 
 # Clock trees at SS after routing, with sign-off's extracted wires
-clock-check:
-	status=0; \
+clock-check: clock-check-lane clock-check-top
+
+clock-check-lane:
 	$(LANE_FINAL_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
 	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/sova_lane/parasitics/SS.spef \
-	    SOVA_LANE_CLOCK=$(FLOW_BUILD)/sova_lane/clock_tree_final.txt || status=1; \
+	    SOVA_LANE_CLOCK=$(FLOW_BUILD)/sova_lane/clock_tree_final.txt
+
+clock-check-top:
 	$(TOP_FINAL_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
 	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/sova_top/parasitics/SS.spef \
-	    SOVA_LANE_CLOCK=$(FLOW_BUILD)/sova_lane/clock_tree_final.txt || status=1; \
-	exit $$status
+	    SOVA_LANE_CLOCK=$(FLOW_BUILD)/sova_lane/clock_tree_final.txt
 
 # SLVT and hold-buffer shares of each level
-cells-check:
-	status=0; \
+cells-check: cells-check-lane cells-check-top
+
+cells-check-lane:
 	$(LANE_FINAL_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_cells.tcl RUN_LOG_NAME_STEM=check_cells \
-	    SOVA_CHECK_DB=6_final.odb || status=1; \
+	    SOVA_CHECK_DB=6_final.odb
+
+cells-check-top:
 	$(TOP_FINAL_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_cells.tcl RUN_LOG_NAME_STEM=check_cells \
-	    SOVA_CHECK_DB=6_final.odb || status=1; \
-	exit $$status
+	    SOVA_CHECK_DB=6_final.odb
 
 # Lanes and top timed flat, each mode at each corner in a session of its own
 flat-timing:

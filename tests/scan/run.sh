@@ -138,8 +138,9 @@ flush() {
     start=$(date +%s)
     vvp -n "$work/sim.vvp" > "$work/sim.log" 2>&1
     echo "  simulation $(($(date +%s) - start)) s"
-    grep -E '^(FAIL|RESULT)' "$work/sim.log" | sed 's/^/  /'
-    grep -q '^RESULT .* failing 0,' "$work/sim.log" && ! grep -q '^FAIL' "$work/sim.log"
+    grep -E '^(FAIL|RESULT|PROTOCOL)' "$work/sim.log" | sed 's/^/  /'
+    grep -q '^RESULT .* failing 0,' "$work/sim.log" && grep -q '^PROTOCOL PASS' "$work/sim.log" \
+      && ! grep -q '^FAIL' "$work/sim.log"
     return
   fi
 
@@ -159,8 +160,9 @@ flush() {
     start=$(date +%s)
     "$work/obj/Vtb_scan" +verilator+rand+reset+2 +verilator+seed+$seed > "$work/sim_$seed.log" 2>&1
     echo "  simulation $(($(date +%s) - start)) s, start $seed"
-    grep -E '^(FAIL|RESULT)' "$work/sim_$seed.log" | sed 's/^/  /'
-    if ! grep -q '^RESULT .* failing 0,' "$work/sim_$seed.log" || grep -q '^FAIL' "$work/sim_$seed.log"; then
+    grep -E '^(FAIL|RESULT|PROTOCOL)' "$work/sim_$seed.log" | sed 's/^/  /'
+    if ! grep -q '^RESULT .* failing 0,' "$work/sim_$seed.log" || ! grep -q '^PROTOCOL PASS' "$work/sim_$seed.log" \
+         || grep -q '^FAIL' "$work/sim_$seed.log"; then
       status=1
     fi
   done
@@ -187,6 +189,21 @@ if [ "$mode" = cases ]; then
     && fail "length + 1 passed" || pass "length + 1 fails"
   flush "$work/short" sova_lane "$cases/scan_lane.v" --length-offset -1 \
     && fail "length - 1 passed" || pass "length - 1 fails"
+
+  # scan_en 1 ns before an edge, and at an edge, must fail on the protocol alone
+  for lead in 1 20; do
+    name="scan_en 1 ns before an edge"
+    if [ "$lead" = 20 ]; then
+      name="scan_en at an edge"
+    fi
+    if flush "$work/lead_$lead" sova_lane "$cases/scan_lane.v" --scan-enable-lead "$lead"; then
+      fail "$name passed"
+    elif grep -q '^PROTOCOL FAIL' "$work/lead_$lead/sim.log" && grep -q '^RESULT .* failing 0,' "$work/lead_$lead/sim.log"; then
+      pass "$name fails"
+    else
+      fail "$name failed for another reason"
+    fi
+  done
 else
   lane_netlist=$(netlist_of sova_lane) || { fail "no sova_lane netlist"; lane_netlist=""; }
   top_netlist=""

@@ -122,26 +122,30 @@ It runs the model self-test, checks the committed vectors against the
 generator, runs the lane, core and interface harnesses, runs
 `signoff run --only lock,design,bench,mutants,coverage` on both levels, takes
 the lane through global placement and judges it (`flow-ci`), checks the
-floorplan and scan chains, and runs `signoff run --early` on the placed lane
+floorplan and scan chains, runs the scan flush on the committed cases (with
+faulty chains and `scan_en` protocol breaches that must fail), and runs
+`signoff run --early` on the placed lane
 and the synthesized top. CI's run (`.ci/run`, empty HOME) on a clean checkout
 of commit 87cf7fc passed in 31 minutes on this machine.
 
 `make signoff` builds both levels to GDS, runs `signoff` on each in both
-modes at every corner, and then the project's own checks (`own-checks`:
-floorplan and chains, clock trees, SLVT and hold-buffer shares, flat timing,
-the four-state reset simulation and the scan flush). The lane is taken to its
-tree and views first; its routing (12 threads) then runs beside the top's
-placement, tree and global route (3 threads). After that one large job runs
-at a time, since each takes 19 to 30 GB of the machine's 47: the top's
-routing (12 threads), the lane's sign-off, the top's sign-off and the own
-checks. Each part's exit code goes to `build/signoff/*.status`, and
-`signoff-verdict` fails unless every one is 0. It starts from an empty build
-folder, or goes on in one that an interrupted run left: each level's folder
-carries a digest of its inputs (`flow/scripts/flow_stamp.sh`), and is kept
-while the digest holds and emptied when it changes, whatever the files'
-dates. It takes hours and runs outside CI. `SIGNOFF_RECORD=--record` writes
-the figures to `runs/signoff.csv`. The ECO stages (`lane-eco`, `top-eco`) are
-not part of it.
+modes at every corner, and then the project's own checks (`own-checks-lane`
+and `own-checks-top`: floorplan and chains, clock trees, SLVT and
+hold-buffer shares, flat timing, the four-state reset simulation and the
+scan flush with its `scan_en` protocol). The lane is built first, to its
+routed views and clock figures (placement and tree on 8 threads, routing on
+12). The top is built on those views: its placement, tree and global route
+(3 threads) run beside the lane's sign-off run, then its routing and its ECO
+(`top-eco`, 12 threads) run, the ECO beside the lane's own checks. After
+that one large job runs at a time, since each takes 19 to 30 GB of the
+machine's 47: the top's sign-off, then its own checks. Each part's exit code
+goes to `build/signoff/*.status`, and `signoff-verdict` fails unless every
+one is 0. It starts from an empty build folder, or goes on in one that an
+interrupted run left: each level's folder carries a digest of its inputs
+(`flow/scripts/flow_stamp.sh`), and is kept while the digest holds and
+emptied when it changes, whatever the files' dates. It takes hours and runs
+outside CI. `SIGNOFF_RECORD=--record` writes the figures to
+`runs/signoff.csv`. The lane's slew ECO (`lane-eco`) is not part of it.
 
 ## RTL freeze
 
