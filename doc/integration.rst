@@ -14,36 +14,84 @@ paxton-sova is delivered as the level ``sova_top``, a rectangular block of about
 2.5:1. Four copies of the hardened lane ``sova_lane`` sit in a row along its
 south edge, lane 0 at the west. The strip above them holds the core on ``cclk``
 with its twelve SRAM macros in the east, and the AHB-Lite slave on ``hclk``. The
-trial placement gives a die of 698.544 x 284.580 um (specification, section
+die measures 698.544 x 284.580 um in run top-signoff-1 (specification, section
 12.1). Everything that crosses between clocks, and every reset synchronizer, is
 inside the block, so the chip sees six independent clock interfaces.
 
 2 Views
 =======
 
-Each level is delivered with the views in the table below. The column on the
-right gives what exists in this trial.
+The table below lists the views of the block. The column on the right gives
+what run make-signoff-2 delivered, built by the flow and judged by the
+project's sign-off.
 
 ==============  ============================================  ===========================
-view            content                                       state in this trial
+view            content                                       delivered in make-signoff-2
 ==============  ============================================  ===========================
-GDS             layout of ``sova_top`` with the four lanes    not produced
-LEF             abstract of each level, supply pins on M6     lane only, from its placed
-                for the lane and on M7 for the top            database
-Liberty         one corner per file, each written in a        lane only (slow, fast,
-                session of its own, without driving cell or   typical), from its placed
-                derates                                       database
-netlist         gate-level Verilog of each level              synthesized and placed,
-                                                              chains stitched
-SPEF            parasitics of each level                      not produced
+GDS             layout of each level, routed and finished     both levels, routed and
+                with fill cells, the top's with the four      filled (``final.gds``)
+                lanes
+LEF             abstract of the lane, supply pins on M6       lane only, from its routed
+                                                              database
+Liberty         one corner per file (slow, typical, fast),    lane only, from its routed
+                each written in a session of its own,         database and the flow's
+                without driving cell or derates               extraction
+netlist         gate-level Verilog of each level              both levels, routed, chains
+                                                              stitched (``6_final.v``)
+SPEF            parasitics of each level, one file per        both levels, SS, TT and FF
+                corner                                        from sign-off's extraction
 SDC             one file per level, selecting ``func`` or     both levels, both modes
                 ``shift``
 ==============  ============================================  ===========================
 
-The SDC selects its mode from ``SIGNOFF_MODE`` and defaults to ``func``. It
-holds ``scan_en`` at its mode's value only at sign-off. Setup is timed at SS,
-0.63 V and 100 C with 5% on-chip variation, and hold at SS and FF. The SRAM
-macros have a typical view only, so figures that rest on them are estimates.
+The SDC files are ``constraints/sova_lane.sdc`` and
+``constraints/sova_top.sdc``. Each selects its mode from ``SIGNOFF_MODE`` and
+defaults to ``func``. It holds ``scan_en`` at its mode's value only at
+sign-off. Setup is timed at SS, 0.63 V and 100 C with 5% on-chip variation,
+and hold at SS and FF. The top has no LEF or Liberty view. The SRAM macros
+have a typical view only, so figures that rest on them are estimates.
+
+2.1 Sign-off status
+-------------------
+
+Both levels were routed to GDS and judged by the project's sign-off in both
+modes at every corner in run make-signoff-2. Their clock trees carry the
+scheduled offsets of the specification's section 12.5, and their scan chains
+are stitched by clock domain. The lane gives SIGNOFF PASS with 27 checks
+passed. The top gives SIGNOFF FAIL. It passes 27 checks and fails on one hold
+endpoint and one slew pin, which section 9 lists.
+
+The table below gives the results of both levels, with slack taken over both
+modes and every corner. Every figure in it comes from make-signoff-2. The clock figures and the scan flush come from the
+project's own checks in that run, and the clock figures are measured on
+sign-off's extraction at SS.
+
+==================================  ====================  ===========================
+result                              ``sova_lane``         ``sova_top``
+==================================  ====================  ===========================
+verdict                             SIGNOFF PASS          SIGNOFF FAIL
+checks                              27 pass               27 pass, slack and
+                                                          electrical fail
+worst setup slack                   +23.1 ps              +22.0 ps
+worst hold slack                    +1.1 ps               -2.1 ps at FF, one
+                                                          endpoint
+data slew over 0.32 ns at SS        none                  one pin at 0.327 ns
+DRC, LVS and routing                pass                  pass
+static IR drop, VDD and VSS         0.29% and 0.40%       1.29% and 1.29%, estimate
+power on the bench's workload       44.39 mW              237.18 mW with the four
+                                                          lanes, estimate
+gate-level benches, routed netlist  22 of 22 pass         22 of 22 pass
+``lclk`` insertion delay            373.5 ps in the lane  444.5 to 478.8 ps from
+                                                          each ``lclkN`` pin
+``lclk`` skew, offsets excluded     80.8 ps               80.8 to 86.4 ps
+``cclk`` insertion delay and skew   no ``cclk``           344.7 and 82.0 ps,
+                                                          estimate
+scan flush, routed netlists         4 chains pass         21 chains pass
+==================================  ====================  ===========================
+
+The top's timing at the SRAM pins, its power and IR drop, and the ``cclk``
+figures, which count the SRAM clock pins, rest on the SRAMs' typical views
+and are estimates.
 
 3 Clocks and resets
 ===================
@@ -158,8 +206,8 @@ east     M4     ``cclk``, ``crst_n``, ``hclk``, ``hrst_n``, the AHB-Lite slave,
                 lanes
 =======  =====  ==============================================================
 
-The placement rules are in the specification, section 12.2. The positions of
-the trial are in the top's placed database, since the top has no LEF yet.
+The placement rules are in the specification, section 12.2. The top has no
+LEF, so the exact positions are those of its routed layout in make-signoff-2.
 
 6 Power and grid
 ================
@@ -171,10 +219,20 @@ stops at M6, whose straps are the lane's supply pins, and the top joins them
 from M7.
 
 The static IR drop inside the block is at most 3% on each rail, 1.0% in the lane
-and 2.0% in the top (specification, section 12.6). The top's analysis counts
-3 mW for each ``fakeram_256x64``, 2.5 mW for each ``fakeregfile_128x64`` and
-each lane at its own routed power. These SRAM figures are planning values. No
-routed power exists yet for either level.
+and 2.0% in the top (specification, section 12.6). The table below gives the
+drop that sign-off measured in make-signoff-2.
+
+======  ===========  ===========
+rail    lane         top
+======  ===========  ===========
+VDD     0.29%        1.29%
+VSS     0.40%        1.29%
+======  ===========  ===========
+
+The top's analysis counts each lane at its own routed power, 44.39 mW in
+make-signoff-2. The top's figures rest on the SRAMs' typical views and are
+estimates. The specification plans 3 mW for each ``fakeram_256x64`` and 2.5 mW
+for each ``fakeregfile_128x64``.
 
 7 Programming
 =============
@@ -233,16 +291,33 @@ The limits below follow from the specification and the RTL.
 * Timing through the SRAM macros rests on their typical view and is an
   estimate.
 
-9 Not yet delivered
-===================
+9 Open items
+============
 
-This trial has synthesized, floorplanned and placed both levels. Clock-tree
-synthesis, with the scheduled offsets of the specification's section 12.5, has
-not been run, and its scripts are not yet built. Routing, GDS and sign-off of
-both levels are not done in this trial, so there is no SPEF, no GDS, no timing
-sign-off at any corner, no IR-drop analysis and no DRC or LVS. The scan chains
-are stitched at both levels, four chains in the lane and 21 in the top. The
-top has no LEF or Liberty view yet. Hold is not yet repaired, and the top's
-placement shows 354 hold violations with ideal clocks (specification,
-section 11.6). The die size above comes from the trial placement and will
-change if the lane's size changes (specification, section 9.4).
+The lane is signed off. The top is routed to GDS and delivered with the views
+of section 2, but it is not signed off. The table below lists what is still
+open in make-signoff-2. The first two rows are the misses of the top's
+sign-off, and the others are misses of the project's own checks.
+
+==============================================  ===============  ======================
+item                                            limit            make-signoff-2
+==============================================  ===============  ======================
+top hold at FF into ``u_lane_if1/llr_data[8]``  at least 0 ps    -2.1 ps at sign-off,
+                                                                 -7.1 ps in flat timing
+top data slew at SS on one gate                 at most 0.32 ns  0.327 ns
+``cclk`` skew, offsets excluded                 at most 80 ps    82.0 ps, estimate
+hold buffers in the top's cell area             under 8%         9.20%
+==============================================  ===============  ======================
+
+The hold miss is on lane 1's LLR output. In make-signoff-2 the top's flow
+repaired hold against the lane's tree-stage views, whose clock-to-output at FF
+is 58 ps later than that of the routed lane. The slew miss is on one gate in
+lane 3's configuration channel. Both misses are left to an ECO on the routed
+top, which has not yet run to the end. Two thirds of the top's hold buffers
+sit on scan links and register-to-register paths. The flow's blanket hold
+margins set them, and these margins are to give way to hold repair in that
+ECO.
+
+In the RTL, the tap FIFO's read data register is enabled without its read
+reset. This has no functional effect, and its repair is an RTL change after
+the freeze (Design review, section 2).
