@@ -78,3 +78,30 @@ early input delay. Both are to be replaced by hold repair on extracted
 parasitics in the ECO stage, which needs the ECO's routing to converge
 (``runs/top-eco.rst``). The hold-buffer share stays open in
 ``signoff/pending``.
+
+make-signoff-3: the top on the routed lane's views, no port margin
+==================================================================
+
+Two causes were removed for make-signoff-3. The flow's 30 ps tightening of
+every early input delay (``SOVA_PORT_HOLD_MARGIN``) is gone; what
+global-route wires hide at the ports is left to the ECO's hold repair on
+extracted wires. The top is now built on the routed lane's views, whose
+hold constraints at the lane's 51 constrained inputs read a median of
+12 ps less at FF than the tree-stage views did (from 24 ps less to 13.5 ps
+more), and whose clock-to-output arcs read 27 to 58 ps earlier, measured by
+comparing make-signoff-2's two views arc by arc. The flow's 15 ps hold margin stays.
+
+==========================  ==================  ==================
+                            make-signoff-2      make-signoff-3
+==========================  ==================  ==================
+hold buffers, tree stage    5,670               4,101
+hold buffers, global route  901                 1,055
+hold buffers, ECO           n/a                 1
+share (``check_cells``)     9.20% (6,571)       7.36% (5,157)
+top sign-off hold, FF       -2.1 ps             +9.2 ps
+==========================  ==================  ==================
+
+The ECO needed one hold buffer on the extracted routed top
+(``runs/top-eco.rst``, top-eco-5), and sign-off's hold passes at every
+corner in both modes. The share was read by ``check_cells.tcl`` on the ECO's
+final database.

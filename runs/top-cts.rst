@@ -403,3 +403,82 @@ top-cts-10 again on the same placement, with M7 (2 threads):
 Every lclkN limit passes at the tree stage, cclk misses by 14.1 ps of
 insertion and 1.3 ps of skew, and the hold-buffer share is 8.74%. This tree
 has not been routed.
+
+make-signoff-2's cclk skew: the SRAM clock pins
+===============================================
+
+``check_clock_tree.tcl`` read cclk's skew at 82.0 ps on make-signoff-2's
+routed top (SS, sign-off's SPEF). A probe on the same database and
+parasitics listed every sink's arrival, less its planned offset. The two
+ends were two free registers on one balance buffer and bank 6's SRAM
+clock pins:
+
+.. code-block:: text
+
+   271.8  u_core/word_bits[2]$_DFF_P_/CLK        balance_cclk_480/Y
+   280.2  u_core/u_regs/min_bin[23]$_SDFFE_PN0P_/CLK   (then 515 sinks up to 290)
+   344.7  u_host_bridge/lane_wdata[24]$_DFFE_PP_/CLK   (latest register)
+   323.7  u_core/g_bank[6].u_bank/u_ram/u_ram/rclk     hist_read, planned -30 ps: 353.7 less offset
+   353.9  u_core/g_bank[6].u_bank/u_ram/u_ram/wclk     no group
+
+The trace from bank 6's pins up the tree shows where the time goes:
+
+.. code-block:: text
+
+   rclk  sram_clock_7/Y (BUFx8)                at 321.5, input slew 17.3, output slew 47.4 ps
+         u_icg_clone2/GCLK (ICGx4, fanout 2)   at 278.8
+   wclk  sram_clock_8/Y (BUFx8)                at 352.0
+         clkbuf_0_..._gated_clk_clone2/Y       at 307.8
+         u_icg_clone2/GCLK                     at 278.8
+
+The buffer that ``top_tree.tcl`` put beside each SRAM clock pin costs 42 to
+44 ps at SS into the pin's 25 fF, with a clean input edge and a 15 um wire.
+The rclk pins had been moved up to their gate's output by the offset step,
+so their buffer added a stage that the offset had taken away; the wclk pins
+kept their depth and gained the stage on top of it. A pin behind a clock gate
+now gets a clone of that gate of its own, fed as the gate is and placed
+beside the pin, one stage after the gate's clock input
+(``flow/scripts/top_tree.tcl``); pins not behind a gate (the delay lines'
+SRAMs) keep the buffer. The liberty tables give an ICGx4 into 23 fF 52 ps
+and a 72 ps edge at SS, against 42 ps for the BUFx8 after the gate's own
+stage. At global route, with its pessimistic wires, the new tree read
+406.5 ps of insertion and 101.0 ps of skew (make-signoff-2's top at the same
+stage: 396.0 and 83.4 ps), the latest sinks now being banks 6 and 7's
+forwarding registers (403.7 to 406.5 ps) and bank 7's rclk (385.1 ps, 415.1
+less its offset).
+
+The routed result (make-signoff-3, sign-off's SS SPEF,
+``check_clock_tree.tcl``) is worse than make-signoff-2's:
+
+.. code-block:: text
+
+   FAIL  cclk insertion 362.4 ps, limit 350 ps (3836 sinks)
+   FAIL  cclk skew 101.4 ps with offsets excluded, limit 80 ps
+   PASS  cclk group hist_read offset -17.0 ps, planned -30.0 ps, within 20 ps (72 sinks)
+
+The same probe on that top:
+
+.. code-block:: text
+
+   271.0  u_core/g_lane[1].u_lock/fetch_pending$_SDFF_PP0_/CLK   balance_cclk_588/Y
+   281.7  u_core/word_bits[4]$_DFF_P_/CLK                       (then 321 sinks up to 290)
+   362.4  u_core/g_bank[7].u_bank/forward_data[50]$_DFF_P_/CLK    clkbuf_1_0__f_..._gated_clk_clone2/Y
+   342.4  u_core/g_bank[7].u_bank/u_ram/u_ram/rclk                sram_clock_11/GCLK, 372.4 less offset
+   292.6 to 342.4  rclk of the eight banks (each behind its own ICGx4 clone)
+
+The gate clones took each bank's SRAM clock pins off the buffer stage, but
+an ICGx4 into the pin's 25 fF costs as much as that stage did, and each clone
+inherits the arrival of its gate's input leaf, which spreads by 50 ps over
+the eight banks (banks 5 and 7 latest). The latest registers are now the
+forwarding registers under the banks' gated subtrees (362.4 ps, against
+344.7 ps for make-signoff-2's latest, the host bridge's), which the leaf
+balancing cannot make earlier: it only delays early leaves toward the mean.
+Both ends of cclk's spread are therefore set by the banks' gated subtrees,
+whose gate sits one level lower in the tree than the free leaves' last
+buffer. The next step is in the tree itself: move each bank gate's clock
+input up the tree until its subtree's arrival reaches the free leaves'
+mean, as the offset step already does for early groups, and give the SRAM
+clock pins a gate clone only where that clone's input is early enough. That
+needs a new top and a new sign-off run, which have not been made.
+cclk stays in ``signoff/pending`` at make-signoff-2's 82.0 ps, the best
+figure so far.

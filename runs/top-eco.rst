@@ -255,3 +255,38 @@ now removes every signal wire after the placement edits and routes the top
 again from its guides (``SOVA_ECO_REROUTE=all``), which only new and resized
 cells change; the retry stays in ``flow/scripts/route_eco.tcl`` for both
 levels' ECOs. ``top-eco`` is part of ``make signoff``.
+
+top-eco-5 (make-signoff-3)
+--------------------------
+
+``make signoff`` now runs ``top-eco`` on the routed top (``runs/make-signoff.rst``,
+make-signoff-3): extraction in its own session, then the repairs on that
+extraction and the routed lane's views (12 threads), with every signal wire
+removed after the placement edits and the top routed again from its guides:
+
+.. code-block:: text
+
+   top_eco: before setup 7.1 ps, hold 7.7 ps, 1 slew violations
+   top_eco: clock driver sram_clock_7 (ICGx4_ASAP7_75t_L) has no larger size here   (8 such)
+   [INFO RSZ-0034] Found 11 slew violations.
+   [INFO RSZ-0039] Resized 6 instances.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   top_eco: 7 cells moved or new, 39208 nets to route again
+   [INFO DRT-0199]   Number of violations = 11809.
+   [INFO DRT-0199]   Number of violations = 1296.
+   [INFO DRT-0199]   Number of violations = 785.
+   [INFO DRT-0199]   Number of violations = 36.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 05:29:54, elapsed time = 00:32:35, memory = 19744.33 (MB), peak = 23189.14 (MB)
+   top_eco: after  setup 10.8 ps, hold 9.2 ps, 0 slew violations
+
+The figures are the flow's SDC on the ECO's own extraction, with the lane
+view's early derate of 0.92 that flat timing asks for. The top built on the
+routed lane's views needed one hold buffer here (make-signoff-2's top, built
+on the tree-stage views, needed 24 in top-eco-4). The slew repair took the
+one pin over 0.32 ns (``u_lane_if3/u_cfg_channel/_249_/Y``, 0.345 ns) and
+ten near it. The eight clock-gate clones that drive the banks' SRAM clock
+pins read over the ECO's 60 ps clock-slew threshold at SS, which it cannot
+size up since it sizes buffers only; sign-off judges clock slew at TT. The
+route from the guides converged in 32.6 minutes with a peak of 23.2 GB.
