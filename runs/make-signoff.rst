@@ -439,3 +439,49 @@ minutes, with the other checks beside it) and 60 minutes for the own checks:
 about 6 h 10 min, against the goal of 4.5 hours. With one large job at a
 time no run was killed for memory; the top's DRC and the own checks, which
 run after it, are now the longest steps after the lane's routing.
+
+make-signoff-3
+==============
+
+Commit 88888e9. The top is built on the routed lane's views and clock
+figures, without the flow's port hold margin, with a gate clone on each
+bank SRAM clock pin, and ``make signoff`` runs the top's ECO
+(``runs/top-eco.rst``, top-eco-5). The lane's inputs are those of
+make-signoff-2, so its folder was a copy of make-signoff-2's lane, kept by
+its digest; this run is not from an empty folder.
+
+How it ran
+----------
+
+The top was built by its own targets before ``make signoff`` started, in a
+worktree of the same input content: ``lane-abstract lane-clock top-grt``
+from 04:00 (top global route done at 04:31, 3 threads), then ``top-final``
+from 04:37, whose detailed route took 34.7 minutes on 12 threads. Checking
+out the commit in that worktree during the run renewed the dates of the
+top's configuration and SDC, and the flow's make then began the top again
+from synthesis after routing; it was stopped in its tree stage at 05:18.
+Those stages (synthesis to placement) were rewritten with the same inputs,
+and the routed database stayed.
+
+``make signoff SIGNOFF_RECORD=--record`` started at 05:18 and kept both
+levels by their digests:
+
+=====================================  ==============  ===================
+step                                   time            result
+=====================================  ==============  ===================
+lane views and clock figures           05:18 to 05:21  kept lane
+lane sign-off, beside top-grt (kept)   05:21 to 06:06  SIGNOFF PASS, 27
+top finish, ECO, final report, GDS     06:06 to 06:58  converged, 0 DRC
+lane own checks, beside the ECO        06:07 to 06:24  pass
+top sign-off                           06:58 to 08:03  killed (memory)
+top own checks                         08:03 to 08:19  killed (memory)
+=====================================  ==============  ===================
+
+At 08:03 a partial CI run in another folder (``check-rtl``, whose top
+``design`` check ran Yosys at 24.8 GB) shared the machine with the top's
+sign-off run, and the kernel's OOM killer ended the sign-off run and then
+the top's own checks. The top's sign-off passed every check but ``drc``,
+``levels`` and the figures before it was killed (``slack``, ``electrical``,
+``clocks`` and ``ir`` among them). ``make signoff-top`` and
+``make signoff-own-top`` were run again from 08:37, alone, followed by
+``make signoff-verdict``.
