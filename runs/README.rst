@@ -52,6 +52,10 @@ top-eco-2           top     ECO routing   +9.9 (1)   n/m       -10.7 (1) n/a    
 top-eco-3           top     ECO routing   +22.0 (1)  n/m       -10.5 (1) n/a        1,212  stopped (DRT-1231)
 make-signoff-2      lane    sign-off      +23.1      0         +1.1      0          0      13,150.4
 make-signoff-2      top     sign-off      +22.0      0         -2.1      0          0      5,205.9 + macros
+top-eco-4           top     ECO routing   +22.0 (1)  n/m       -10.5 (1) n/a        ~1,300 stopped (second try)
+top-eco-5           top     ECO           +10.8 (3)  0         +9.2 (3)  n/a        0      5,108.6 + macros
+make-signoff-3      lane    sign-off      +23.1      0         +1.1      0          0      13,150.4
+make-signoff-3      top     sign-off      +10.8      0         +9.2      0          0      5,108.6 + macros
 ==================  ======  ============  =========  ========  ========  =========  =====  ==============
 
 (1) Before the ECO's repairs, on its own extraction (top-eco-1 of
@@ -61,6 +65,8 @@ not converge; top-eco-2 was stopped in its first routing pass, and top-eco-3
 stopped in its third.
 (2) ``signoff run --only slack,clocks,electrical`` over both modes and all
 corners; the other checks were not run on this layout.
+(3) After the ECO, on its own extraction of the rerouted top with the flow's
+SDC (top-eco-5 of make-signoff-3); before its repairs +7.1 and +7.7 ps.
 
 The records of the runs that decided something follow.
 

@@ -485,3 +485,46 @@ the top's own checks. The top's sign-off passed every check but ``drc``,
 ``clocks`` and ``ir`` among them). ``make signoff-top`` and
 ``make signoff-own-top`` were run again from 08:37, alone, followed by
 ``make signoff-verdict``.
+
+The top's sign-off run
+----------------------
+
+``make signoff-top SIGNOFF_RECORD=--record`` from 08:37 to 10:22, alone but
+for the top's own checks from 09:54 (``make signoff-own-top``, which reads
+the run's SPEF, started once the run had written it; its DRC windows were
+the only work left):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 414 s
+   PASS  slack        42 of 42 items passed, 418 s
+   PASS  clocks       40 of 40 items passed, 780 s
+   PASS  lvs          7 of 7 items passed, 806 s
+   PASS  ir           2 of 2 items passed, 2336 s
+   PASS  gatesim      22 of 22 items passed, 2844 s
+   PASS  equiv        6 of 6 items passed, 2894 s
+   PASS  mutants      2 of 2 items passed, 3476 s
+   PASS  drc          3 of 3 items passed, 6172 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sova_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ==================  ==================
+figure (sova_top)          make-signoff-2      make-signoff-3
+=========================  ==================  ==================
+setup, SS                  +22.0 ps            +10.8 ps
+hold, FF                   -2.1 ps             +9.2 ps
+worst data slew            0.327 ns (fail)     within 0.32 ns
+clock slew, TT             32.1 ps             30.7 ps
+IR drop                    1.29%               1.29%
+power (lanes included)     237.18 mW           237.26 mW
+cell area                  5,205.9 um2         5,108.6 um2
+wire length                461,122 um          459,526 um
+=========================  ==================  ==================
+
+The worst setup path ends at a delay line's SRAM address pin
+(``u_core/g_lane[3].u_delay_line/u_ram/u_ram/addr_in[0]``), so that figure
+rests on the SRAM's typical-only view and is an estimate; the worst hold is
+``u_ahb_slave/bridge_write`` from ``ahb_hwrite``. The DRC took 103 minutes
+(89 in make-signoff-2). The lane's run renewed nothing in
+``runs/signoff.csv``, since its figures equal make-signoff-2's; the top's
+run renewed its rows.
