@@ -106,3 +106,26 @@ the smallest load). Hold at the lane's outputs is therefore repaired against
 a view 58 ps late, and only the top's hold margin covers it. The repair
 belongs in the ECO, which reads the routed lane's views and sign-off's kind
 of extraction (``runs/top-eco.rst``).
+
+make-signoff-3: the top built on the routed lane's views
+=========================================================
+
+The top is now built on the routed lane's views and clock figures
+(``flow/flow.mk``), and its ECO repairs hold on its own extraction with
+those views (``runs/top-eco.rst``, top-eco-5). ``scripts/flat_timing.tcl``
+on make-signoff-3, both modes at SS and FF, passes every clock:
+
+.. code-block:: text
+
+   PASS  func   slow   cclk                   setup        10.8  u_core/g_lane[3].u_lock/read_index[2]$_SDFFE_PP0P_/QN -> u_core/g_lane[3].u_delay_line/u_ram/u_ram/addr_in[0]
+   PASS  func   slow   path delay             setup        23.3  u_lane_if0/u_tap_fifo/mem[3][3]$_DFFE_PP_/QN -> u_lane_if0/u_tap_fifo/rd_data[3]$_DFFE_PN_/D
+   PASS  func   fast   hclk                   hold          9.2  ahb_hwrite -> u_ahb_slave/bridge_write$_DFFE_PP_/D
+   PASS  func   fast   lclk0                  hold          1.1  u_lane0/g_slice[3].u_slice/delta_lsb_b[0]$_DFF_P_/QN -> u_lane0/g_slice[3].u_slice/entry_a[0][96]$_DFF_P_/D
+   PASS  timed through u_lane1/llr_data: u_lane1/u_map/g_symbol[1].u_msb/llr[4]$_SDFF_PN0_/QN -> u_lane_if1/llr_data[22]$_DFF_P_/D (slack 702.5 ps)
+   PASS  shift  fast   cclk                   hold          7.3  fec_dec[4] -> fec_dec_q[4]$_DFF_P_/D
+   PASS  shift  fast   lclk0                  hold          4.1  u_lane0/u_map/g_symbol[1].u_lsb/product_2[9]$_DFF_P_/QN -> ...
+
+The worst hold of each lclkN (+1.1 ps at FF) lies inside the lanes, as in
+the lane's own run; no path across the lane's boundary is among the worst.
+The LLR capture that missed by 7.1 ps in make-signoff-2 no longer appears
+among them.
