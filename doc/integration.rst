@@ -22,11 +22,11 @@ inside the block, so the chip sees six independent clock interfaces.
 =======
 
 The table below lists the views of the block. The column on the right gives
-what run make-signoff-2 delivered, built by the flow and judged by the
+what run make-signoff-3 delivered, built by the flow and judged by the
 project's sign-off.
 
 ==============  ============================================  ===========================
-view            content                                       delivered in make-signoff-2
+view            content                                       delivered in make-signoff-3
 ==============  ============================================  ===========================
 GDS             layout of each level, routed and finished     both levels, routed and
                 with fill cells, the top's with the four      filled (``final.gds``)
@@ -55,36 +55,34 @@ have a typical view only, so figures that rest on them are estimates.
 -------------------
 
 Both levels were routed to GDS and judged by the project's sign-off in both
-modes at every corner in run make-signoff-2. Their clock trees carry the
+modes at every corner in run make-signoff-3. Their clock trees carry the
 scheduled offsets of the specification's section 12.5, and their scan chains
 are stitched by clock domain. The lane gives SIGNOFF PASS with 27 checks
-passed. The top gives SIGNOFF FAIL. It passes 27 checks and fails on one hold
-endpoint and one slew pin, which section 9 lists.
+passed and the top SIGNOFF PASS with 29. Of the project's own checks only
+the top's ``cclk`` tree misses, which section 9 lists.
 
 The table below gives the results of both levels, with slack taken over both
-modes and every corner. Every figure in it comes from make-signoff-2. The clock figures and the scan flush come from the
-project's own checks in that run, and the clock figures are measured on
-sign-off's extraction at SS.
+modes and every corner. Every figure in it comes from make-signoff-3. The
+clock figures and the scan flush come from the project's own checks in that
+run, and the clock figures are measured on sign-off's extraction at SS.
 
 ==================================  ====================  ===========================
 result                              ``sova_lane``         ``sova_top``
 ==================================  ====================  ===========================
-verdict                             SIGNOFF PASS          SIGNOFF FAIL
-checks                              27 pass               27 pass, slack and
-                                                          electrical fail
-worst setup slack                   +23.1 ps              +22.0 ps
-worst hold slack                    +1.1 ps               -2.1 ps at FF, one
-                                                          endpoint
-data slew over 0.32 ns at SS        none                  one pin at 0.327 ns
+verdict                             SIGNOFF PASS          SIGNOFF PASS
+checks                              27 pass               29 pass
+worst setup slack                   +23.1 ps              +10.8 ps, estimate
+worst hold slack                    +1.1 ps               +9.2 ps
+data slew over 0.32 ns at SS        none                  none
 DRC, LVS and routing                pass                  pass
 static IR drop, VDD and VSS         0.29% and 0.40%       1.29% and 1.29%, estimate
-power on the bench's workload       44.39 mW              237.18 mW with the four
+power on the bench's workload       44.39 mW              237.26 mW with the four
                                                           lanes, estimate
 gate-level benches, routed netlist  22 of 22 pass         22 of 22 pass
-``lclk`` insertion delay            373.5 ps in the lane  444.5 to 478.8 ps from
+``lclk`` insertion delay            373.5 ps in the lane  481.9 to 517.4 ps from
                                                           each ``lclkN`` pin
-``lclk`` skew, offsets excluded     80.8 ps               80.8 to 86.4 ps
-``cclk`` insertion delay and skew   no ``cclk``           344.7 and 82.0 ps,
+``lclk`` skew, offsets excluded     80.8 ps               80.8 ps
+``cclk`` insertion delay and skew   no ``cclk``           362.4 and 101.4 ps,
                                                           estimate
 scan flush, routed netlists         4 chains pass         21 chains pass
 ==================================  ====================  ===========================
@@ -207,7 +205,7 @@ east     M4     ``cclk``, ``crst_n``, ``hclk``, ``hrst_n``, the AHB-Lite slave,
 =======  =====  ==============================================================
 
 The placement rules are in the specification, section 12.2. The top has no
-LEF, so the exact positions are those of its routed layout in make-signoff-2.
+LEF, so the exact positions are those of its routed layout in make-signoff-3.
 
 6 Power and grid
 ================
@@ -220,7 +218,7 @@ from M7.
 
 The static IR drop inside the block is at most 3% on each rail, 1.0% in the lane
 and 2.0% in the top (specification, section 12.6). The table below gives the
-drop that sign-off measured in make-signoff-2.
+drop that sign-off measured in make-signoff-3.
 
 ======  ===========  ===========
 rail    lane         top
@@ -230,7 +228,7 @@ VSS     0.40%        1.29%
 ======  ===========  ===========
 
 The top's analysis counts each lane at its own routed power, 44.39 mW in
-make-signoff-2. The top's figures rest on the SRAMs' typical views and are
+make-signoff-3. The top's figures rest on the SRAMs' typical views and are
 estimates. The specification plans 3 mW for each ``fakeram_256x64`` and 2.5 mW
 for each ``fakeregfile_128x64``.
 
@@ -294,29 +292,20 @@ The limits below follow from the specification and the RTL.
 9 Open items
 ============
 
-The lane is signed off. The top is routed to GDS and delivered with the views
-of section 2, but it is not signed off. The table below lists what is still
-open in make-signoff-2. The first two rows are the misses of the top's
-sign-off, and the others are misses of the project's own checks.
+Both levels are signed off. The table below lists the own check that is
+still open in make-signoff-3.
 
 ==============================================  ===============  ======================
-item                                            limit            make-signoff-2
+item                                            limit            make-signoff-3
 ==============================================  ===============  ======================
-top hold at FF into ``u_lane_if1/llr_data[8]``  at least 0 ps    -2.1 ps at sign-off,
-                                                                 -7.1 ps in flat timing
-top data slew at SS on one gate                 at most 0.32 ns  0.327 ns
-``cclk`` skew, offsets excluded                 at most 80 ps    82.0 ps, estimate
-hold buffers in the top's cell area             under 8%         9.20%
+``cclk`` insertion delay                        at most 350 ps   362.4 ps, estimate
+``cclk`` skew, offsets excluded                 at most 80 ps    101.4 ps, estimate
 ==============================================  ===============  ======================
 
-The hold miss is on lane 1's LLR output. In make-signoff-2 the top's flow
-repaired hold against the lane's tree-stage views, whose clock-to-output at FF
-is 58 ps later than that of the routed lane. The slew miss is on one gate in
-lane 3's configuration channel. Both misses are left to an ECO on the routed
-top, which has not yet run to the end. Two thirds of the top's hold buffers
-sit on scan links and register-to-register paths. The flow's blanket hold
-margins set them, and these margins are to give way to hold repair in that
-ECO.
+Run make-signoff-2 gave 344.7 and 82.0 ps with a buffer on each SRAM clock
+pin. In both runs the latest sinks are the forwarding registers and SRAM
+clock pins under the banks' clock gates, and the earliest are two free
+registers on one balancing buffer, 10 ps ahead of the rest.
 
 In the RTL, the tap FIFO's read data register is enabled without its read
 reset. This has no functional effect, and its repair is an RTL change after

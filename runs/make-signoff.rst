@@ -528,3 +528,61 @@ rests on the SRAM's typical-only view and is an estimate; the worst hold is
 (89 in make-signoff-2). The lane's run renewed nothing in
 ``runs/signoff.csv``, since its figures equal make-signoff-2's; the top's
 run renewed its rows.
+
+The own checks and the verdict
+------------------------------
+
+The lane's own checks ran beside the ECO (06:07 to 06:24), the top's after
+its sign-off run had written its SPEF (09:54 to 10:36):
+
+.. code-block:: text
+
+   check_floorplan: pass                                                        (lane, top)
+   PASS  lclk insertion 373.5 ps, limit 560 ps (16098 sinks)                     (lane)
+   PASS  lclk0 insertion 517.4 ps, limit 560 ps (281 sinks, u_lane0/lclk at 143.9 ps)   (top)
+   PASS  lclk1..3 insertion 481.9 to 483.7 ps, skew 80.8 ps each
+   FAIL  cclk insertion 362.4 ps, limit 350 ps (3836 sinks)
+   FAIL  cclk skew 101.4 ps with offsets excluded, limit 80 ps
+   PASS  cclk group hist_read offset -17.0 ps, planned -30.0 ps, within 20 ps (72 sinks)
+   PASS  hold-buffer share 3.37% (6074 buffers, 442.8 of 13150.4 um2), under 8%  (lane)
+   PASS  hold-buffer share 7.36% (5157 buffers, 375.9 of 5108.6 um2), under 8%   (top)
+   PASS  SLVT share 16.55% (6337 of 38300 cells), limit 32%                      (top)
+   flat timing: every clock passes in both modes at SS and FF
+   PASS rtl (51 s), PASS netlist (538 s)                                         (four-state reset)
+   PROTOCOL PASS scan_en changes 3, checked 3, violations 0, least 18.000 ns before an edge (at least 16.000) ...
+   RESULT chains 4, failing 0, edges 8150       PASS sova_lane flush
+   RESULT chains 21, failing 0, edges 8284      PASS sova_top flush
+   signoff: sova_lane exit 0
+   signoff: sova_top exit 0
+   signoff: own-checks-lane exit 0
+   signoff: own-checks-top exit 2
+
+Both levels are signed off; of the project's own checks only the ``cclk``
+tree misses (``runs/top-cts.rst``), and it stands in ``signoff/pending``.
+
+Stage times
+-----------
+
+The flow's own elapsed times, for one pass from an empty folder with this
+run's order (the lane's stages are make-signoff-2's, whose build this run
+kept):
+
+===========================================  ==========================
+step                                         time
+===========================================  ==========================
+lane, synthesis to routed views (12 threads  about 2 h 6 min
+to route)
+lane sign-off, beside the top's placement,   45 min (top: 31 min)
+tree and global route
+top detailed route (12 threads) and finish   34.7 + 7 min
+top ECO: extraction, repair, route, report   about 45 min (route 32.6)
+lane own checks, beside the ECO              17 min
+top sign-off                                 105 min (DRC 103 min)
+top own checks                               42 min
+===========================================  ==========================
+
+That is about 7 hours, against the goal of 4.5: building the top on the
+routed lane's views puts the top's placement after the lane's routing, the
+ECO adds 45 minutes, and the top's DRC, which is sign-off's own, took 103
+minutes. No job of the run itself was killed for memory; the OOM kill came
+from a partial CI run started beside it.

@@ -13,17 +13,18 @@ bin in twelve SRAM macros, and fitted into new maps each epoch. The lane
 partition `sova_lane` is hardened once and placed four times under the top
 `sova_top`.
 
-![The routed top of make-signoff-2: four lanes along the south edge, the cclk core with its twelve SRAM macros in the north-east](runs/img/top_ms2.png)
+![The routed top of make-signoff-3 by unit: four lanes along the south edge, the cclk core with its twelve SRAM macros in the north-east](runs/img/top_ms3.png)
 
-**Status: not signed off.** Both levels are routed to GDS at full size, with
-scan chains stitched by domain and the skew schedule applied. In the second
-`make signoff` (make-signoff-2) the lane gives SIGNOFF PASS, and the top
-fails on two small misses: hold by 2.1 ps at FF on one LLR capture, and data
-slew of 0.327 ns against 0.32 ns on one gate. It passes 27 checks, among
-them setup (+22.0 ps), clock slew, port skew, IR drop, DRC,
-LVS, the gate-level benches, equivalence and `levels`. Of the project's own
-checks, `cclk` skew (82.0 ps against 80), the top's hold-buffer share (9.20%
-against 8%) and flat-timing hold on the same LLR capture (-7.1 ps) miss. The
+**Status: both levels give SIGNOFF PASS; one own check misses.** Both
+levels are routed to GDS at full size, with scan chains stitched by domain
+and the skew schedule applied. In the third `make signoff` (make-signoff-3,
+commit 88888e9) the lane gives SIGNOFF PASS with 27 checks and the top with
+29, among them setup (+10.8 ps) and hold (+9.2 ps) at every corner in both
+modes, data and clock slew, IR drop, DRC, LVS, the gate-level benches,
+equivalence and `levels`. Of the project's own checks every one passes but
+the `cclk` tree (skew 101.4 ps against 80, insertion 362.4 ps against 350),
+which stays open in `signoff/pending`. The run kept the lane of
+make-signoff-2 by its digest, so it did not start from an empty folder. The
 RTL is frozen at commit c9c5a29.
 
 ## Targets and measured results
@@ -45,49 +46,41 @@ drop) are estimates.
 | lane utilization | 54% | 58.49% routed, fill left out | lane-route |
 | top utilization | 52% | 52.65% routed | top-route-3, `check_floorplan` |
 | outline | about 2.5:1 | top 698.544 x 284.58 um (198,792 um2, 2.45); lane 165.456 x 138.78 um | top-signoff-1, lane-signoff-2 |
-| lane setup / hold, all modes and corners | 0 ps or better | +23.1 / +1.1 ps | make-signoff-2 |
-| top setup / hold, all modes and corners | 0 ps or better | +22.0 / -2.1 ps (one LLR capture at FF, open) | make-signoff-2 |
-| flat timing, both levels, per clock and mode | 0 ps or better | setup: every clock passes (cclk +22.0 ps); hold: lclk1 -7.1 ps at FF on the LLR capture that sign-off misses (open) | make-signoff-2, `scripts/flat_timing.tcl` |
-| top gate-level benches, routed netlist | pass | 22 of 22 | make-signoff-2 |
-| lane DRC, LVS, routing, IR drop | clean, 1% drop | pass, VDD 0.29%, VSS 0.40% | make-signoff-2 |
-| top DRC, LVS, routing | clean | pass | make-signoff-2 |
-| top IR drop | 2% | VDD 1.29%, VSS 1.29%, lanes' power counted | make-signoff-2 |
-| lclk insertion, lane | within 560 ps with the top | 373.5 ps in the routed lane | make-signoff-2, `check_clock_tree` |
-| lclkN insertion, top pin to registers | at most 560 ps | 444.5 to 478.8 ps | make-signoff-2, `check_clock_tree` at SS |
-| lclk skew, offsets excluded | at most 100 ps | lane 80.8 ps; top with lane 80.8 to 86.4 ps | make-signoff-2 |
-| cclk insertion / skew | 350 / 80 ps | 344.7 / 82.0 ps (skew open) | make-signoff-2 |
-| ACS offsets, -20 / +20 ps | within 20 ps | -27.6 / +25.9 ps | make-signoff-2 |
-| histogram read offset, -30 ps | within 20 ps | -13.6 ps | make-signoff-2 |
-| hold-buffer share | under 8% of cell area | lane 3.37%, top 9.20% (open) | make-signoff-2, `check_cells` |
-| SLVT share | at most 32% | lane 16.28%, top 15.96% | make-signoff-2 |
-| mutants | 26 of 30 and 14 of 20 | lane 28/30 and 19/20, top 28/30 and 19/20 | lane-signoff-2, top-signoff-3 |
-| coverage | 90% of lines and branches | lane 100% / 100%, top 98.9% / 97.9% | lane-signoff-2, top-signoff-3 |
-| four-state reset simulation | no control output unknown | pass on RTL and the routed top | make-signoff-2 (`tests/reset`) |
-| scan flush | every chain, routed netlists | lane pass (4 chains, 8,150 edges); top pass with the routed lanes (21 chains, 8,284 edges) | make-signoff-2 (`tests/scan`) |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | make-signoff-2 |
-| top sign-off | SIGNOFF PASS | FAIL: 27 checks pass; slack (hold -2.1 ps, one endpoint) and electrical (one pin at 0.327 ns) fail | make-signoff-2 |
+| lane setup / hold, all modes and corners | 0 ps or better | +23.1 / +1.1 ps | make-signoff-3 |
+| top setup / hold, all modes and corners | 0 ps or better | +10.8 / +9.2 ps (setup at an SRAM address pin, an estimate) | make-signoff-3 |
+| flat timing, both levels, per clock and mode | 0 ps or better | every clock passes in both modes at SS and FF (worst setup cclk +10.8 ps, worst hold +1.1 ps inside the lanes at FF) | make-signoff-3, `scripts/flat_timing.tcl` |
+| top gate-level benches, routed netlist | pass | 22 of 22 | make-signoff-3 |
+| lane DRC, LVS, routing, IR drop | clean, 1% drop | pass, VDD 0.29%, VSS 0.40% | make-signoff-3 |
+| top DRC, LVS, routing | clean | pass | make-signoff-3 |
+| top IR drop | 2% | VDD 1.29%, VSS 1.29%, lanes' power counted | make-signoff-3 |
+| lclk insertion, lane | within 560 ps with the top | 373.5 ps in the routed lane | make-signoff-3, `check_clock_tree` |
+| lclkN insertion, top pin to registers | at most 560 ps | 481.9 to 517.4 ps | make-signoff-3, `check_clock_tree` at SS |
+| lclk skew, offsets excluded | at most 100 ps | lane 80.8 ps; top with lane 80.8 ps for each lclkN | make-signoff-3 |
+| cclk insertion / skew | 350 / 80 ps | 362.4 / 101.4 ps (open; best so far 344.7 / 82.0 ps in make-signoff-2) | make-signoff-3 |
+| ACS offsets, -20 / +20 ps | within 20 ps | -27.6 / +25.9 ps | make-signoff-3 |
+| histogram read offset, -30 ps | within 20 ps | -17.0 ps | make-signoff-3 |
+| hold-buffer share | under 8% of cell area | lane 3.37%, top 7.36% | make-signoff-3, `check_cells` |
+| SLVT share | at most 32% | lane 16.28%, top 16.55% | make-signoff-3 |
+| mutants | 26 of 30 and 14 of 20 | lane 28/30 and 19/20, top 28/30 and 19/20 | make-signoff-3 |
+| coverage | 90% of lines and branches | lane 100% / 100%, top 98.9% / 97.9% | make-signoff-3 |
+| four-state reset simulation | no control output unknown | pass on RTL and the routed top | make-signoff-3 (`tests/reset`) |
+| scan flush | every chain, routed netlists | lane pass (4 chains, 8,150 edges); top pass with the routed lanes (21 chains, 8,284 edges); `scan_en` protocol pass at both levels | make-signoff-3 (`tests/scan`) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | make-signoff-3 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | make-signoff-3 |
 
 ## Open items
 
-- Top hold: one LLR capture (`u_lane_if1/llr_data[8]`) misses by 2.1 ps at FF
-  at sign-off and by 7.1 ps in flat timing. The top's flow repairs hold on
-  the lane's tree-stage views, whose clock-to-output at FF is 58 ps later
-  than the routed lane's (`runs/flat-timing.rst`).
-- Top data slew: one gate in lane 3's configuration channel at 0.327 ns
-  against 0.32 ns at SS.
-- Both are the ECO's work. `top-eco` now extracts in a session of its own,
-  which removed the cause of top-eco-1's runaway routing, but it has not run
-  to the end (`runs/top-eco.rst`) and is not part of `make signoff`.
-- `cclk` skew 82.0 ps against 80 ps after routing (insertion passes at
-  344.7 ps).
-- Hold-buffer share at the top 9.20% against 8%: two thirds sit on scan
-  links and register-to-register paths, set by the flow's blanket hold
-  margins, which are to give way to hold repair in the ECO
-  (`runs/hold-buffers.rst`).
+- `cclk` skew 101.4 ps and insertion 362.4 ps against 80 and 350 ps after
+  routing in make-signoff-3; make-signoff-2's tree, with a buffer on each
+  SRAM clock pin, gave 82.0 and 344.7 ps, the best so far. Both ends of the
+  spread are set by the banks' gated subtrees (their forwarding registers
+  and SRAM clock pins), which the leaf balancing cannot make earlier
+  (`runs/top-cts.rst`).
 - The tap FIFO's `rd_data` is enabled without its read reset (review finding
   T1, no functional effect); an RTL change after freeze.
-- `make signoff` needs about 6 h 10 min of stages from synthesis to its
-  verdict (make-signoff-2), against a goal of 4.5 hours
+- `make signoff` needs about 7 h 20 min of stages from synthesis to its
+  verdict, against a goal of 4.5 hours; make-signoff-3 kept the lane from
+  make-signoff-2 and did not start from an empty folder
   (`runs/make-signoff.rst`).
 - The lane's late ACS group sits 6 ps from its plan, within its tolerance.
 
