@@ -117,6 +117,15 @@ export SOVA_CLOCK_WIRE_LAYER  := M7
 # 19.1 ps at TT, at the tree stage).
 export SOVA_TREE_TCL := $(SOVA_FLOW_DIR)/scripts/top_tree.tcl
 
+# A clone of the gate on a bank's SRAM clock pin is an SLVT ICGx4, and
+# cclk's gates are lifted up the tree until their latest sink is within
+# 20 ps of the free registers' mean, a BUFx4 taking back a level that
+# overshoots by more than 30 ps (runs/top-cts.rst, top-cts-12).
+export SOVA_SRAM_GATE_CELL := ICGx4_ASAP7_75t_SL
+export SOVA_LIFT_CLOCKS    := cclk
+export SOVA_LIFT_MARGIN    := 20
+export SOVA_LIFT_FLOOR     := 30
+
 # top-signoff-1 read hold 2 ps short on seven SRAM write-enable pins after
 # repair to 6 ps, and data slew up to 0.53 ns on nets that global-route
 # estimates had within the limit: the top repairs with wider margins.
