@@ -63,7 +63,7 @@ TOP_VIEWS ?= $(LANE_ABSTRACT)
 # cells that this file passes to the flow. SOVA_STAMP=0 leaves a hand-built
 # folder as it is.
 SOVA_STAMP ?= 1
-FLOW_STAMP  = $(if $(filter 1,$(SOVA_STAMP)),bash $(CURDIR)/flow/scripts/flow_stamp.sh)
+FLOW_STAMP  = $(if $(filter 1,$(SOVA_STAMP)),bash $(CURDIR)/flow/scripts/flow_stamp.sh,:)
 FLOW_SCRIPTS := flow/common.mk flow/skew_schedule.csv $(filter-out %_eco.tcl,$(wildcard flow/scripts/*))
 LANE_INPUTS = $(filter-out flow/scripts/top_%,$(FLOW_SCRIPTS)) flow/lane/config.mk constraints/sova_lane.sdc \
               $(or $(LANE_JSON),designs/sova_lane.json) \
@@ -286,3 +286,60 @@ pictures:
 	    klayout -zz -r $(CURDIR)/scripts/layout_picture.py
 	UNITS=$(FLOW_BUILD)/pictures/top_units.txt OUT=$(FLOW_BUILD)/pictures/top.png WIDTH=1400 HEIGHT=700 \
 	    klayout -zz -r $(CURDIR)/scripts/layout_picture.py
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each level's views in VIEWS_OUT/<level>, from its final database and
+# sign-off's extraction (scripts/write_views.tcl). The lane's LEF and
+# Liberty are its abstract's (lane-abstract). The top's are written here,
+# its Liberty on the lane's. No flow stage runs here, so every input must
+# exist already.
+VIEWS_OUT     ?= $(BUILD)/views
+VIEWS_THREADS ?= 3
+VIEW_ROOT      = $(abspath $(VIEWS_OUT))
+VIEW_CORNERS  := SS TT FF
+VIEW_WRITE     = openroad -no_splash -threads $(VIEWS_THREADS) -exit $(CURDIR)/scripts/write_views.tcl
+VIEW_SETTINGS  = VIEW_LEVEL=$(1) VIEW_DIR=$(VIEW_ROOT)/$(1) VIEW_DB=$(FLOW_BUILD)/$(1)/final.odb \
+                 VIEW_SDC=$(CURDIR)/constraints/$(1).sdc VIEW_LANE_DIR=$(VIEW_ROOT)/sova_lane
+
+.PHONY: views views-lane views-top views-check
+
+# GDS, SPEF, both netlists and the SDC of each mode
+define level_views
+	rm -rf $(VIEW_ROOT)/$(1)
+	mkdir -p $(VIEW_ROOT)/$(1)
+	cp -L $(FLOW_BUILD)/$(1)/final.gds $(VIEW_ROOT)/$(1)/$(1).gds
+	for corner in $(VIEW_CORNERS); do \
+	    cp $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef $(VIEW_ROOT)/$(1)/$(1)_$$corner.spef || exit 1; \
+	done
+	$(call VIEW_SETTINGS,$(1)) VIEW_STEP=netlist $(VIEW_WRITE)
+	for mode in func shift; do \
+	    $(call VIEW_SETTINGS,$(1)) VIEW_STEP=sdc VIEW_MODE=$$mode $(VIEW_WRITE) || exit 1; \
+	done
+endef
+
+views: views-lane views-top
+
+# An abstract older than the final database would hand off another layout.
+views-lane:
+	for file in sova_lane.lef sova_lane_slow.lib sova_lane_typical.lib sova_lane_fast.lib; do \
+	    test $(LANE_ABSTRACT)/$$file -nt $(FLOW_BUILD)/sova_lane/final.odb \
+	        || { echo "views-lane: $(LANE_ABSTRACT)/$$file is missing or older than final.odb"; exit 1; }; \
+	done
+	$(call level_views,sova_lane)
+	cp $(LANE_ABSTRACT)/sova_lane.lef $(VIEW_ROOT)/sova_lane/
+	cp $(LANE_ABSTRACT)/sova_lane_slow.lib $(VIEW_ROOT)/sova_lane/sova_lane_SS.lib
+	cp $(LANE_ABSTRACT)/sova_lane_typical.lib $(VIEW_ROOT)/sova_lane/sova_lane_TT.lib
+	cp $(LANE_ABSTRACT)/sova_lane_fast.lib $(VIEW_ROOT)/sova_lane/sova_lane_FF.lib
+
+views-top: views-lane
+	$(call level_views,sova_top)
+	for corner in $(VIEW_CORNERS); do \
+	    $(call VIEW_SETTINGS,sova_top) VIEW_STEP=model VIEW_CORNER=$$corner $(VIEW_WRITE) || exit 1; \
+	done
+
+# Every view loaded back by OpenSTA at each corner and mode, and by KLayout
+views-check:
+	VIEWS_JOBS=$(VIEWS_THREADS) bash scripts/views_check.sh $(VIEW_ROOT)

@@ -103,3 +103,6 @@ The records of the runs that decided something follow.
 * ``hold-buffers.rst``: where the top's hold buffers sit, by path class.
 * ``top-eco.rst`` also holds the cause of top-eco-1's growth and top-eco-2.
 * ``lane-route.rst`` also holds the lane's routing time in make-signoff-2.
+* ``views.rst``: the hand-off views of make-signoff-3 (views-1), the top's
+  Liberty without driving cell, and their read-back with its runs on bad
+  input.
