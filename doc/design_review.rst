@@ -70,7 +70,10 @@ it. A cover marked "planned" does not exist yet.
      - AHB response logic is reset by ``hrst_n`` alone. An access whose route is
        in reset gets ERROR. Interface resets clear only handshake flops. An
        aborted transfer returns an error status and the fit skips the lane.
-     - bench runs ``reset_lane``, ``reset_core``, ``reset_host``
+     - bench runs ``reset_lane``, ``reset_core``, ``reset_host``, ``reset_each``
+       (each reset alone, a write in the first ``hclk`` cycle after it) and
+       ``reset_all`` (all six at once), each also from random flop and SRAM
+       contents under seeds 1 to 6 (``make reset-test``, 48 runs pass)
    * - R6
      - serious
      - After a core reset, epoch 0 counted on top of the banks' power-up
@@ -79,7 +82,10 @@ it. A cover marked "planned" does not exist yet.
        taps written since the reset.
      - sign-off check ``gatesim`` (random and all-ones starts); four-state
        reset simulation ``tests/reset`` on the RTL and the synthesized netlist;
-       bench run ``calibration``
+       bench runs ``calibration``, ``reset_core`` and ``reset_all``, also from
+       random flop and SRAM contents under seeds 1 to 6 (``make reset-test``:
+       both bank halves read zero after the core reset, and the counts after
+       the new lock are exact)
    * - R7
      - serious
      - Hold ends only after N failed windows, all counted at the wrong offset,
@@ -98,7 +104,12 @@ it. A cover marked "planned" does not exist yet.
      - With only ``scan_en`` on a gate's SE pin, a synchronous reset does not
        reach registers behind a closed gate.
      - Every gate's enable is ORed with its domain's reset.
-     - sign-off check ``gatesim``; four-state reset simulation ``tests/reset``
+     - sign-off check ``gatesim``; four-state reset simulation ``tests/reset``;
+       the bench's reset runs, ``ahb`` and ``calibration`` from random flop and
+       SRAM contents under seeds 1 to 6 (``make reset-test``), with the clock
+       gate's latch model, where every register behind a gate starts random
+       and ``llrN_valid``, ``llrN_tap``, every LLR, the register reset values
+       and the counts are checked
    * - R10
      - moderate
      - Maps and bins keyed by the previous symbol disagree with the 16-bit tap,
@@ -114,7 +125,9 @@ it. A cover marked "planned" does not exist yet.
        the other domain's reset through its own synchronizer. The configuration
        channel uses a four-phase handshake, which a reset can lower but never
        raise.
-     - bench run ``reset_sweep``; interface harness sweeps in ``tests/io``
+     - bench run ``reset_sweep``, also from random flop and SRAM contents under
+       seeds 1 to 6 (``make reset-test``); interface harness sweeps in
+       ``tests/io``
    * - S2
      - serious
      - A lane reset between two configuration writes of a fit leaves the lane
@@ -137,7 +150,8 @@ it. A cover marked "planned" does not exist yet.
        way, and the bus hangs.
      - ERROR when any domain on the access's route is in reset, or enters reset
        before completion.
-     - bench run ``reset_core``
+     - bench run ``reset_core``, also from random flop and SRAM contents under
+       seeds 1 to 6 (``make reset-test``)
    * - S5
      - moderate
      - The top's IR-drop analysis counts the SRAMs but no current for the four
