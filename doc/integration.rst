@@ -21,35 +21,50 @@ inside the block, so the chip sees six independent clock interfaces.
 2 Views
 =======
 
-The table below lists the views of the block. The column on the right gives
-what run make-signoff-3 delivered, built by the flow and judged by the
-project's sign-off.
+The views of both levels are written by ``make views`` from each level's
+final database into ``build/views/LEVEL``, where LEVEL is ``sova_lane`` or
+``sova_top``, and ``make views-check`` loads each of them back. ``make
+signoff`` runs both after sign-off. The table below lists what is built for
+each level, with CORNER one of SS, TT and FF and MODE one of ``func`` and
+``shift``.
 
-==============  ============================================  ===========================
-view            content                                       delivered in make-signoff-3
-==============  ============================================  ===========================
-GDS             layout of each level, routed and finished     both levels, routed and
-                with fill cells, the top's with the four      filled (``final.gds``)
-                lanes
-LEF             abstract of the lane, supply pins on M6       lane only, from its routed
-                                                              database
-Liberty         one corner per file (slow, typical, fast),    lane only, from its routed
-                each written in a session of its own,         database and the flow's
-                without driving cell or derates               extraction
-netlist         gate-level Verilog of each level              both levels, routed, chains
-                                                              stitched (``6_final.v``)
-SPEF            parasitics of each level, one file per        both levels, SS, TT and FF
-                corner                                        from sign-off's extraction
-SDC             one file per level, selecting ``func`` or     both levels, both modes
-                ``shift``
-==============  ============================================  ===========================
+==========  ========================  ================================================
+view        file                      content
+==========  ========================  ================================================
+GDS         ``LEVEL.gds``             final layout with fill cells, the lane's as
+                                      routed, the top's after its ECO with the four
+                                      lanes in it
+LEF         ``LEVEL.lef``             abstract with supply pins, the lane's from its
+                                      routed database, the top's from its final one
+Liberty     ``LEVEL_CORNER.lib``      timing model of one corner, written in a
+                                      session of its own on that corner's extraction
+                                      and without driving cell, the top's with the
+                                      lanes through the lane's model of the corner
+netlist     ``LEVEL.v``,              routed gate-level Verilog without and with
+            ``LEVEL.pg.v``            supply pins, fill, tap and decap cells left out
+SPEF        ``LEVEL_CORNER.spef``     sign-off's extraction, which sign-off timed
+SDC         ``LEVEL_MODE.sdc``        the level's constraints as sign-off reads them
+                                      in that mode, written out by the timer
+==========  ========================  ================================================
 
-The SDC files are ``constraints/sova_lane.sdc`` and
-``constraints/sova_top.sdc``. Each selects its mode from ``SIGNOFF_MODE`` and
-defaults to ``func``. It holds ``scan_en`` at its mode's value only at
-sign-off. Setup is timed at SS, 0.63 V and 100 C with 5% on-chip variation,
-and hold at SS and FF. The top has no LEF or Liberty view. The SRAM macros
-have a typical view only, so figures that rest on them are estimates.
+Each SDC file is the level's committed SDC read with ``SIGNOFF_MODE`` set to
+its mode on the routed layout with propagated clocks, so it holds
+``scan_en`` at the mode's value (section 4.1). The port budgets of section 4
+count from the mean clock arrival at the level's registers. In the file each
+budget names as its reference pin the register nearest that mean at SS, TT
+and FF together, so the file applies to the delivered netlist only. Setup is
+timed at SS, 0.63 V and 100 C with 5% on-chip variation, and hold at SS and
+FF. The Liberty views carry no derate, so the chip applies its own.
+
+The SRAM macros have a typical view only, so figures that rest on them are
+estimates, the top's Liberty arcs through them among them. The kit has no
+layout for the SRAMs, and their cells in the top's GDS are empty. Their
+Liberty views have no supply pins, so a timer that links the netlist with
+supply pins leaves out their 24 supply connections with a warning each.
+
+All twelve files of each level were built from run make-signoff-3 and read
+back at every corner in both modes in run views-1 (run record views). The
+read-back gives the worst slack that sign-off reported for make-signoff-3.
 
 2.1 Sign-off status
 -------------------
@@ -110,43 +125,109 @@ clock      edge    frequency                   insertion delay     skew
 
 In ``shift`` all six clocks run at 100 MHz with ``scan_en`` high.
 
-Each clock has an active-low reset pin, as the table below gives. A reset is
-asserted asynchronously and released on its domain's clock inside the block.
-Each domain can be reset alone while the others run (specification,
-section 7.2).
+Each clock has an active-low reset pin, as the table below gives with what
+each reset clears. A reset is asserted asynchronously and released on its
+domain's clock inside the block. Each domain can be reset alone while the
+others run (specification, section 7.2).
 
-============  =========  ======  ================
-pin           domain     edge    minimum low
-============  =========  ======  ================
-``lrstN_n``   ``lclkN``  south   64 ns
-``crst_n``    ``cclk``   east    64 ns
-``hrst_n``    ``hclk``   east    64 ns
-============  =========  ======  ================
+============  =========  ======  ===========  ============================================
+pin           domain     edge    minimum low  clears
+============  =========  ======  ===========  ============================================
+``lrstN_n``   ``lclkN``  south   64 ns        lane N and its interface, its maps and
+                                              targets to their reset values, its lock to
+                                              HUNT, its counts of the epoch marked
+                                              invalid, a fit in progress for it aborted
+``crst_n``    ``cclk``   east    64 ns        core registers to their reset values, taps
+                                              in flight, delay lines, both halves of every
+                                              histogram bank, locks to HUNT, the epoch
+                                              count and a fit in progress
+``hrst_n``    ``hclk``   east    64 ns        the AHB-Lite slave and the host side of the
+                                              bridge
+============  =========  ======  ===========  ============================================
 
-The reset pins have no timing budget outside the block. The block bounds the
-route from each reset pin to its synchronizers by 888.6 ps. HOST_STATUS shows
-on ``hclk`` which domains are in reset (interface description, section 6).
+A core reset leaves the lanes running with the maps they hold, and a host
+reset leaves the core and lane registers as they are. Counting resumes after
+a core reset once the banks are cleared (CORE_STATUS.CLEAR_BUSY).
+
+A reset ends in its domain three rising edges of the domain's clock after the
+pin is first sampled high. When ``lrstN_n`` is first sampled high at edge E of
+``lclkN``, the sample at edge E + 6 is the first that lane N accepts
+(specification, section 7.3). The reset pins have no timing budget outside the
+block. The block bounds the route from each reset pin to its synchronizers by
+888.6 ps. HOST_STATUS shows on ``hclk`` which domains are in reset (interface
+description, section 6).
+
+3.1 Insertion delay
+-------------------
+
+The table below gives the clock arrival at the block's registers, in ps from
+the block's clock pin, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). The top's own registers hold every data port, so the
+equalizer on ``lclkN`` and the FEC on ``cclk`` must match their mean. For
+``lclkN`` the lane's 16,098 registers are counted as well, from the arrival at
+the lane's clock pin and the lane's own tree. The last column is the mean at
+the top's registers that sign-off measured midway between early and late
+arrival under the on-chip derates, and the port budgets of section 4 count
+from the register nearest it.
+
+=========  ======  =====  ======  ======  =====  ======  ======  ========
+\                  top's registers        with the lane's        sign-off
+-----------------  ---------------------  ---------------------  --------
+clock      corner  min    mean    max     min    mean    max     mean
+=========  ======  =====  ======  ======  =====  ======  ======  ========
+``lclk0``  SS      431.0  452.1   467.3   426.3  470.8   517.4   444.6
+``lclk0``  TT      322.3  342.0   354.3   307.0  339.8   372.9   336.6
+``lclk0``  FF      261.0  278.9   289.9   240.3  266.4   292.1   274.6
+``lclk1``  SS      418.2  427.5   443.0   392.6  437.3   483.7   421.3
+``lclk1``  TT      315.0  323.0   336.6   283.6  316.5   349.5   318.5
+``lclk1``  FF      255.6  263.0   275.4   222.7  248.7   275.4   259.5
+``lclk2``  SS      399.2  413.2   430.0   390.9  435.3   481.9   406.8
+``lclk2``  TT      300.7  311.9   323.4   282.6  315.3   348.5   307.2
+``lclk2``  FF      244.0  253.7   263.6   222.0  248.0   273.7   250.0
+``lclk3``  SS      400.1  411.3   432.2   392.4  436.8   483.5   404.8
+``lclk3``  TT      300.4  309.5   325.1   283.5  316.2   349.5   304.8
+``lclk3``  FF      243.3  251.2   264.9   222.7  248.6   274.4   247.5
+``cclk``   SS      271.0  313.6   362.4                          307.3
+``cclk``   TT      206.7  238.7   279.9                          234.3
+``cclk``   FF      170.0  195.7   233.0                          192.4
+``hclk``   SS      129.5  151.6   168.9                          148.2
+``hclk``   TT       94.1  110.7   123.0                          108.4
+``hclk``   FF       74.6   88.2    97.6                           86.5
+=========  ======  =====  ======  ======  =====  ======  ======  ========
+
+Every figure comes from make-signoff-3. The first six columns were measured
+on the routed top and lane with sign-off's extraction, which gives the same
+parasitics at every corner, and without on-chip derates
+(``scripts/clock_arrivals.tcl``). At SS the latest arrivals equal the
+insertion delays that the project's clock-tree check reported in that run.
+The twelve SRAM clock pins on ``cclk`` arrive at 285.8 to 342.4 ps at SS,
+218.2 to 263.2 ps at TT and 177.4 to 218.2 ps at FF. These rest on the SRAMs'
+typical view and are estimates.
 
 4 Port timing
 =============
 
-Every data port starts or ends at a register of the block. The budgets in the
-table below are the time outside the block, counted from the mean clock
-arrival at the block's registers of that clock (specification, section 11.2).
-The chip's timing of these ports must therefore include the block's clock
-insertion delay.
+Every data port starts or ends at a register of the top. The budgets in the
+table below are the time outside the block in each mode, counted from the
+mean clock arrival at the top's registers of that clock (specification,
+section 11.2). The chip's timing of these ports must therefore include the
+block's clock insertion delay of section 3.1.
 
-======  =========  ======================  ============================================
-clock   direction  outside                 ports
-======  =========  ======================  ============================================
-lclkN   in         400 ps                  ``smpN_data``, ``smpN_valid``
-lclkN   out        445 ps                  ``llrN_data``, ``llrN_valid``, ``llrN_tap``
-cclk    in         500 ps                  ``fec_dec``, ``fec_valid``
-hclk    in         2,200 ps                AHB inputs
-hclk    out        2,000 ps                AHB outputs
-each    in, out    100 ps in ``func``,     scan ports and ``scan_en``
-                   2,500 ps in ``shift``
-======  =========  ======================  ============================================
+======  =========  ==========  ==========  ============================================
+clock   direction  ``func``    ``shift``   ports
+======  =========  ==========  ==========  ============================================
+lclkN   in         400 ps      400 ps      ``smpN_data``, ``smpN_valid``
+lclkN   out        445 ps      445 ps      ``llrN_data``, ``llrN_valid``, ``llrN_tap``
+cclk    in         500 ps      500 ps      ``fec_dec``, ``fec_valid``
+hclk    in         2,200 ps    2,200 ps    AHB inputs
+hclk    out        2,000 ps    2,000 ps    AHB outputs
+each    in, out    100 ps      2,500 ps    scan ports and ``scan_en``
+======  =========  ==========  ==========  ============================================
+
+The functional budgets stand in ``shift`` as in ``func``, while every clock
+runs at 10 ns, so every functional port keeps at least 7.7 ns inside the block
+in ``shift`` (AHB inputs). Sign-off timed both modes at every corner in
+make-signoff-3.
 
 Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF
 load. The pin-to-pin LLR latency is 2D + 134 lane cycles, 150 at D = 8
@@ -184,53 +265,154 @@ four cycles on the functional period of each capturing clock, which gives the
 times in the table above. Sign-off holds ``scan_en`` at its mode's value and
 does not time it across a change of mode.
 
+4.2 Scan chains
+---------------
+
+Scan is full, with chains by clock domain. The table below gives the chains of
+the routed netlists of make-signoff-3 as the scan flush traced them, with N the
+lane and k from 0 to 3. Each lane chain passes the top's ``lclkN`` registers of
+lane N and then chain k of the lane. Every stage inverts, since the scan flops
+have only an inverted output, so a chain of odd parity shifts out the inverse
+of the bit that entered.
+
+========================  =========================  =========  ================  ======
+input                     output                     clock      flops             parity
+========================  =========================  =========  ================  ======
+``scan_lane_in[4N+k]``,   ``scan_lane_out[4N+k]``    ``lclkN``  4,090 (66 at the  even
+k = 0, 2                                                        top, 4,024 in
+                                                                the lane)
+``scan_lane_in[4N+k]``,   ``scan_lane_out[4N+k]``    ``lclkN``  4,092 (67 and     even
+k = 1, 3                                                        4,025)
+``scan_core_in[k]``,      ``scan_core_out[k]``       ``cclk``   942               even
+k = 0 to 2
+``scan_core_in[3]``       ``scan_core_out[3]``       ``cclk``   943               odd
+``scan_host_in``          ``scan_host_out``          ``hclk``   137               odd
+========================  =========================  =========  ================  ======
+
+To shift, the test program holds every reset pin high, raises ``scan_en`` by
+the protocol of section 4.1 and runs all six clocks at 10 ns. Every clock
+gate passes the clock while ``scan_en`` is high. A bit leaves a chain after
+as many shift edges of the chain's clock as the chain has flops, so the
+longest chain, 4,092 flops, takes 40.92 us. The 120 synchronizer flops of the
+top (instances named ``*_sync``) and the 12 flops of the reset synchronizers
+are in no chain.
+
 5 Pins
 ======
 
-Pins are on three edges, as the table below gives. The lane pins lie straight
-below and above the lane that they serve, so each lane's group repeats at the
-lane pitch of 176.256 um. The west edge has no pins.
+Pins are on three edges, as the table below gives with the clock of each
+group. The lane pins lie straight below and above the lane that they serve,
+so each lane's group repeats at the lane pitch of 176.256 um. The west edge
+has no pins. The top has no LEF, so the positions are those of its routed
+layout in make-signoff-3, in um from the die's west edge (south and north
+edges, the lane pins of lane 0, plus 176.256 N for lane N) or from its south
+edge (east edge). The die measures 698.544 x 284.580 um.
 
-=======  =====  ==============================================================
-edge     layer  interfaces
-=======  =====  ==============================================================
-south    M5     per lane ``lclkN``, ``lrstN_n``, ``smpN_*`` and four bits each of
-                ``scan_lane_in`` and ``scan_lane_out``, and ``scan_en``
-                between lanes 1 and 2
-north    M5     per lane ``llrN_*``, and ``fec_dec`` and ``fec_valid`` above the
-                core in the east
-east     M4     ``cclk``, ``crst_n``, ``hclk``, ``hrst_n``, the AHB-Lite slave,
-                ``ahb_irq``, ``scan_core_*`` and ``scan_host_*``, above the
-                lanes
-=======  =====  ==============================================================
+=======  =====  =====================================  ===========  ===================
+edge     layer  pins                                   clock        position, um
+=======  =====  =====================================  ===========  ===================
+south    M5     ``scan_lane_in`` bits 4N to 4N+3       ``lclkN``    5.868 to 22.236
+south    M5     ``lrstN_n``                            async        33.132
+south    M5     ``lclkN``                              clock pin    38.556
+south    M5     ``smpN_valid``                         ``lclkN``    44.028
+south    M5     ``smpN_data``                          ``lclkN``    49.452 to 142.092
+south    M5     ``scan_lane_out`` bits 4N to 4N+3      ``lclkN``    147.564 to 163.884
+south    M5     ``scan_en``                            every clock  349.260
+north    M5     ``llrN_data``                          ``lclkN``    3.804 to 47.436
+north    M5     ``llrN_valid``                         ``lclkN``    48.684
+north    M5     ``llrN_tap``                           ``lclkN``    49.932 to 52.428
+north    M5     ``fec_dec``                            ``cclk``     563.772 to 672.972
+north    M5     ``fec_valid``                          ``cclk``     688.572
+east     M4     ``scan_host_in``, ``scan_host_out``    ``hclk``     160.860, 161.820
+east     M4     ``hrst_n``                             async        162.780
+east     M4     ``hclk``                               clock pin    163.740
+east     M4     AHB-Lite slave and ``ahb_irq``         ``hclk``     164.652 to 272.412
+east     M4     ``cclk``                               clock pin    273.372
+east     M4     ``crst_n``                             async        274.332
+east     M4     ``scan_core_in``                       ``cclk``     275.292 to 278.124
+east     M4     ``scan_core_out``                      ``cclk``     279.084 to 281.964
+=======  =====  =====================================  ===========  ===================
 
-The placement rules are in the specification, section 12.2. The top has no
-LEF, so the exact positions are those of its routed layout in make-signoff-3.
+The placement rules are in the specification, section 12.2.
 
 6 Power and grid
 ================
 
 The block has one supply, VDD and VSS, on M7 straps 0.544 um wide at a pitch of
 10.8 um. These straps are the block's supply pins, and the chip's grid joins
-them from above. The block routes signals on M1 to M7. Inside, the lane's grid
-stops at M6, whose straps are the lane's supply pins, and the top joins them
-from M7.
+them from above. The block routes signals on M2 to M7 (section 6.1). Inside,
+the lane's grid stops at M6, whose straps are the lane's supply pins, and the
+top joins them from M7.
 
-The static IR drop inside the block is at most 3% on each rail, 1.0% in the lane
-and 2.0% in the top (specification, section 12.6). The table below gives the
-drop that sign-off measured in make-signoff-3.
+The table below gives the power of the block on its supply in each mode, as
+sign-off measured it in make-signoff-3. Sign-off computes power at TT
+(0.70 V, 25 C) from the activity of the testbench's workload run on the routed
+netlists, with every lane at full rate for 3,575 ns, ``lclkN`` at 888.6 ps,
+``cclk`` at 1.0 ns, ``hclk`` at 4 ns and ``scan_en`` low. The lane's figure
+comes from lane 0 in that run and counts for each of the four lanes.
 
-======  ===========  ===========
-rail    lane         top
-======  ===========  ===========
-VDD     0.29%        1.29%
-VSS     0.40%        1.29%
-======  ===========  ===========
+==========================  ============  ============
+part                        ``func``      ``shift``
+==========================  ============  ============
+four lanes, 44.39 mW each   177.57 mW     not measured
+top's own cells             13.00 mW      not measured
+twelve SRAM macros          46.69 mW,     not measured
+                            estimate
+block, on VDD               237.26 mW,    not measured
+                            estimate
+==========================  ============  ============
 
-The top's analysis counts each lane at its own routed power, 44.39 mW in
-make-signoff-3. The top's figures rest on the SRAMs' typical views and are
-estimates. The specification plans 3 mW for each ``fakeram_256x64`` and 2.5 mW
-for each ``fakeregfile_128x64``.
+The block's 237.26 mW is a mean current of 339 mA at 0.70 V. Of each lane's
+44.39 mW, 11.67 mW is in its clock tree, 15.03 mW in its flops and 17.69 mW
+in its logic, with 0.22 mW of leakage among them. Of the top's own 13.00 mW,
+8.34 mW is in its clock tree. The SRAMs' figure is 14.69 mW from their typical views under the
+workload's activity, plus the specification's planning figures that sign-off
+adds, 3 mW for each ``fakeram_256x64`` and 2.5 mW for each
+``fakeregfile_128x64``. No power has been measured in ``shift``, because
+sign-off measures power in ``func`` alone.
+
+The static IR drop inside the block is at most 3% on each rail, 1.0% in the
+lane and 2.0% in the top (specification, section 12.6). The table below gives
+the drop that sign-off measured at the power above in make-signoff-3, each
+level fed at its own supply pins. A lane's cells see the sum of both levels'
+drops.
+
+======  ==========  ===============  ==========  ===============  ======
+rail    lane share  lane             top share   top, estimate    sum
+======  ==========  ===============  ==========  ===============  ======
+VDD     1.0%        0.29% (2.06 mV)  2.0%        1.29% (9.04 mV)  1.58%
+VSS     1.0%        0.40% (2.80 mV)  2.0%        1.29% (9.01 mV)  1.69%
+======  ==========  ===============  ==========  ===============  ======
+
+The top's analysis counts each lane at its own routed power and the SRAMs at
+the figures above, so its drop is an estimate.
+
+6.1 Routing layers
+------------------
+
+The table below gives the wire of each level by layer in make-signoff-3, from
+sign-off's routing figures. The lane routes on M2 to M6 and leaves M7 to the
+top. Its abstract obstructs M1 to M6 over the whole lane but a strip of
+0.54 um at its west and east edges.
+
+=====  ========  ========  ==============================================
+layer  lane, um  top, um   used by the top over each lane
+=====  ========  ========  ==============================================
+M1     0         0         none
+M2     86,362    188,995   none
+M3     161,622   121,494   none
+M4     135,642   107,900   none
+M5     33,863    14,247    wires that end at the lane's pins
+M6     8,236     26,654    none, the lane's supply straps
+M7     0         235       the top's supply straps, no signal wire
+=====  ========  ========  ==============================================
+
+In the routed top of make-signoff-3 no signal wire passes over a lane, and
+the top's wires reach each lane only at its pins. Apart from those ends, the
+only wires of the top inside a lane's outline are M2 and M3 wires of its scan
+and cross-lane buffer chains in the edge strips, 182 to 309 um at lanes 0, 2
+and 3 and none at lane 1. The block uses every layer up to M7, so the chip routes over it on M8
+and M9.
 
 7 Programming
 =============

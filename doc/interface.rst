@@ -43,13 +43,13 @@ port                   dir   width  clock     edge      meaning
 ``ahb_hreadyout``      out   1      hclk      east      slave ready
 ``ahb_hresp``          out   1      hclk      east      1 = ERROR
 ``ahb_irq``            out   1      hclk      east      fit done interrupt, level
-``scan_en``            in    1                south     scan shift enable
-``scan_lane_in``       in    16                south     lane chains, 4N+3:4N below lane N
-``scan_lane_out``      out   16                south     lane chains
-``scan_core_in``       in    4                 east      ``cclk`` chains
-``scan_core_out``      out   4                 east      ``cclk`` chains
-``scan_host_in``       in    1                 east      ``hclk`` chain
-``scan_host_out``      out   1                 east      ``hclk`` chain
+``scan_en``            in    1      all       south     scan shift enable
+``scan_lane_in``       in    16     lclkN     south     lane chains, 4N+3:4N below lane N
+``scan_lane_out``      out   16     lclkN     south     lane chains
+``scan_core_in``       in    4      cclk      east      ``cclk`` chains
+``scan_core_out``      out   4      cclk      east      ``cclk`` chains
+``scan_host_in``       in    1      hclk      east      ``hclk`` chain
+``scan_host_out``      out   1      hclk      east      ``hclk`` chain
 =====================  ====  =====  ========  ========  ================================
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. AHB inputs have
@@ -168,28 +168,85 @@ lane N is in reset and bit 4 while ``cclk`` is in reset, as seen on ``hclk``.
 7 Requests that meet
 ====================
 
-Where two requests can meet on one address or resource, the outcome is fixed as
-in the table below, or the order is stated to be free.
+The host reaches each lane's registers through the lane's configuration
+channel, which it shares with the fitting engine, and the histogram counters
+through the read port of the banks, which it shares with the engine and the
+increments. Where two requests can meet on one address or resource, the
+outcome is fixed as the table below gives, or the order is stated to be free.
+The last column names the testbench run that shows the outcome, or none where
+no run does.
 
-=============================================  ==============================================
-case                                           outcome
-=============================================  ==============================================
-host and fitting engine write one shadow map   served one at a time by the channel arbiter;
-                                               in one cycle the engine goes first, so the
-                                               host's value stays
-host read of a counter during its increment    the read returns every increment whose read
-                                               came before it; a later one is not included
-increment and fit read on one bank port        the increment has the port; the fit read
-                                               waits for a free cycle
-increment and clearing write on one bank       the increment has the write port; the clear
-                                               waits
-swap request while a swap is pending           merged: one copy at the next block start
-configuration access during a lane reset       ERROR on AHB, no effect; a fit write is
-                                               abandoned and the lane's fit is aborted
-access in flight when its route enters reset   ERROR on AHB; a write may have taken effect
-two increments of one entry in consecutive     both count, through forwarding from the
-cycles                                         write stage
-lane register write and swap at a block start  the write lands in the shadow set; whether
-                                               it is in the copy is free within the 4-cycle
-                                               window of spec section 3.6
-=============================================  ==============================================
+====================================  ==============================================  ===============
+case                                  outcome                                         run
+====================================  ==============================================  ===============
+host and engine on the channels       The arbiter passes one transfer at a time for   none
+                                      all four lanes and never cuts one short. In
+                                      one cycle the engine goes first. The engine
+                                      leaves the channel free for a cycle after each
+                                      of its transfers, so a waiting host transfer
+                                      is served next.
+host and engine write one map         The write served later stays. In one cycle the  none
+                                      engine goes first, so the host's value stays.
+                                      A host write during a fit may land before or
+                                      after the engine's write of that map and
+                                      before or after its swap request, so the order
+                                      is free (integration guide, section 7).
+swap request during a host access     The request is a write on the channel, so it    none
+                                      waits until the host's transfer has completed,
+                                      or the host's transfer waits for it. A host
+                                      write served before the request is in its
+                                      copy.
+swap request while one is pending     Merged with it, one copy at the next block      ``config``
+                                      start. A request that lands in the cycle of a
+                                      copy or in the three lane cycles after it is
+                                      merged with that copy, which holds every write
+                                      made before the request, and the swap count
+                                      grows once.
+shadow write while a swap is pending  The write is in the copy if ``cfg_valid``       none
+                                      carried it at least five lane cycles before
+                                      the copy's block start, and otherwise waits
+                                      for the next swap. The host cannot see block
+                                      starts, so the order is free.
+host read of a lane during a copy     A read of ACTIVE\ :sub:`k` or LANE_STATUS       none
+                                      returns the whole word as it stood before or
+                                      after the copy. SWAP_PENDING falls and the
+                                      swap count grows in one cycle, three cycles
+                                      after the copy.
+bank read during increments           Increments own a bank's read port, so a host    ``counters``
+                                      or engine read waits for a cycle without an
+                                      increment on that bank, and a run of corrected
+                                      words back to back delays it. The read returns
+                                      every increment looked up before it, through
+                                      forwarding where that increment writes in the
+                                      read's own cycle, and none after it.
+increments of one entry back to back  Both count, through forwarding from the write   ``counters``
+                                      stage.
+host and engine read the banks        One read at a time for all eight banks. In one  none
+                                      cycle the engine goes first. The engine pauses
+                                      after each of its reads, so a waiting host
+                                      read is served next.
+both counts of one entry              Two transfers, each a read of its own, so an    none
+                                      increment between them shows in the second
+                                      only.
+increment and clearing write          The increment has the bank's write port, and    none
+                                      the clear waits.
+host read of a half being cleared     Returns the count before the clear, or zero     none
+                                      once the clear has passed the entry. The order
+                                      is free.
+FIT_DONE and its clear in one cycle   The new FIT_DONE wins, and IRQ_STATUS stays     none
+                                      set.
+core setting written while in use     Takes effect in the next core cycle, also       none
+                                      within an epoch, a lock window or a fit in
+                                      progress.
+access during a lane reset            ERROR on AHB with no effect. An engine write    ``reset_lane``,
+                                      is abandoned and the lane's fit is aborted      ``slip``
+                                      (result 4).
+access when its route enters reset    ERROR on AHB. A write so ended may have taken   ``reset_sweep``
+                                      effect.
+====================================  ==============================================  ===============
+
+The interface harness (``make io-test``) drives a host write and an engine
+write onto one shadow map in one cycle and reads back the host's value. The
+bank harness (``make core-test``) mixes increments, reads and clears on one
+bank, so it covers the bank's read and write ports as well. Neither is a run
+of the testbench.
