@@ -7,9 +7,11 @@ PYTHON  ?= /usr/bin/python3
 SIGNOFF ?= signoff
 BUILD   := build
 
-.PHONY: all model cases cases-check unit-tests lane-test core-test io-test bench scan-test \
-        check-rtl early ci floorplan-check signoff signoff-lane signoff-top \
-        signoff-own-lane signoff-own-top signoff-verdict own-checks own-checks-lane own-checks-top clean
+.PHONY: all model cases cases-check unit-tests lane-test core-test io-test bench reset-test scan-test \
+        check-rtl check-rtl-lane check-rtl-top early ci ci-rtl ci-tests ci-flow ci-verdict \
+        floorplan-check signoff signoff-lane signoff-top \
+        signoff-own-lane signoff-own-top signoff-verdict own-checks own-checks-lane own-checks-top \
+        release release-lane release-top clean
 
 all: ci
 
@@ -50,6 +52,10 @@ unit-tests: lane-test core-test io-test
 bench:
 	bash tests/bench/run.sh
 
+# The reset runs from random flops and SRAM contents under six seeds
+reset-test:
+	bash tests/bench/run.sh random
+
 # Scan flush on the committed cases, faulty ones and scan_en protocol breaches
 scan-test:
 	bash tests/scan/run.sh cases
@@ -58,17 +64,26 @@ scan-test:
 # Sign-off on sources, and early constraint checks
 # ----------------------------------------------------------------------------
 
-check-rtl:
-	$(SIGNOFF) run signoff/sova_lane.toml --only lock,design,bench,mutants,coverage
-	$(SIGNOFF) run signoff/sova_top.toml --only lock,design,bench,mutants,coverage
+RTL_CHECKS := lock,design,bench,mutants,coverage
+RTL_OUT    ?= $(BUILD)/signoff
+RTL_JOBS   ?=
+EARLY_JOBS ?=
+
+check-rtl: check-rtl-lane check-rtl-top
+
+check-rtl-lane:
+	$(SIGNOFF) run signoff/sova_lane.toml --only $(RTL_CHECKS) --out $(RTL_OUT)/sova_lane $(if $(RTL_JOBS),-j $(RTL_JOBS))
+
+check-rtl-top:
+	$(SIGNOFF) run signoff/sova_top.toml --only $(RTL_CHECKS) --out $(RTL_OUT)/sova_top $(if $(RTL_JOBS),-j $(RTL_JOBS))
 
 # The lane is judged on its placed database, the top on its netlist, which
 # needs the lane's views.
 early:
 	$(MAKE) lane-abstract-place
 	$(MAKE) top-synth TOP_VIEWS=$(CURDIR)/$(BUILD)/flow/sova_lane/abstract_place
-	$(SIGNOFF) run signoff/sova_lane.toml --early $(BUILD)/flow/sova_lane/place.odb
-	$(SIGNOFF) run signoff/sova_top.toml --early $(BUILD)/flow/sova_top/synth.v
+	$(SIGNOFF) run signoff/sova_lane.toml --early $(BUILD)/flow/sova_lane/place.odb $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
+	$(SIGNOFF) run signoff/sova_top.toml --early $(BUILD)/flow/sova_top/synth.v $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
 
 # ----------------------------------------------------------------------------
 # Full build and sign-off
@@ -80,7 +95,8 @@ early:
 # top's placement, tree and global route on those views; then one large job
 # at a time, since each takes 19 to 28 GB of the machine's 47: the top's
 # routing, its ECO (top-eco), its sign-off and the project's own
-# post-layout checks. Every check runs, and the target fails if any failed.
+# post-layout checks. Last, the hand-off views are written and read back.
+# Every check runs, and the target fails if any failed.
 # SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_JOBS   ?= 4
@@ -92,6 +108,7 @@ signoff:
 	$(MAKE) -j2 signoff-own-lane top-eco
 	$(MAKE) signoff-top
 	$(MAKE) signoff-own-top
+	$(MAKE) -j1 views views-check; echo $$? > $(SIGNOFF_OUT)/views.status
 	$(MAKE) signoff-verdict
 
 signoff-lane:
@@ -115,12 +132,31 @@ signoff-own-top:
 # A missing status counts as a failure
 signoff-verdict:
 	status=0; \
-	for part in sova_lane sova_top own-checks-lane own-checks-top; do \
+	for part in sova_lane sova_top own-checks-lane own-checks-top views; do \
 	    result=$$(cat $(SIGNOFF_OUT)/$$part.status 2>/dev/null || echo missing); \
 	    echo "signoff: $$part exit $$result"; \
 	    [ "$$result" = 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# Release bars on both levels, on the build of make signoff, whose figures
+# runs/signoff.csv must already hold (SIGNOFF_RECORD=--record), since a
+# release run compares with the record and cannot write it.
+RELEASE_OUT := $(BUILD)/release
+
+release: release-lane release-top
+	status=0; \
+	for part in sova_lane sova_top; do \
+	    result=$$(cat $(RELEASE_OUT)/$$part.status 2>/dev/null || echo missing); \
+	    echo "release: $$part exit $$result"; \
+	    [ "$$result" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+release-lane release-top: release-%:
+	mkdir -p $(RELEASE_OUT)
+	$(SIGNOFF) run signoff/sova_$*.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/sova_$*; \
+	echo $$? > $(RELEASE_OUT)/sova_$*.status
 
 # What signoff does not measure: floorplan and chains, clock trees, cell
 # shares, flat timing, the four-state reset simulation and the scan flush.
@@ -151,11 +187,86 @@ own-checks-top:
 
 include flow/flow.mk
 
+# Skew schedule table of the specification from a build's clock-tree checks,
+# e.g. make skew-table SKEW_BUILD=/path/to/build SKEW_RUN=make-signoff-3
+SKEW_BUILD ?= $(BUILD)
+SKEW_RUN   ?=
+
+.PHONY: skew-table
+skew-table:
+	$(PYTHON) scripts/skew_table.py --lane-variant $(LANE_FINAL_VARIANT) $(SKEW_BUILD) $(SKEW_RUN)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model cases-check unit-tests scan-test check-rtl flow-ci floorplan-check early
+# Three streams run side by side: the RTL checks of the top and then of the
+# lane, which set the length of CI; the harnesses; the lane's flow in its
+# order. The top's mutant proofs alone can fill the machine's memory, so the
+# lane's run follows the top's instead of running beside it. Each part writes
+# its log, status and seconds to build/ci. A part whose input failed is
+# marked as not run, and the target fails unless every part passed.
+CI_OUT        := $(BUILD)/ci
+CI_RTL_JOBS   ?= 6
+CI_EARLY_JOBS ?= 3
+CI_PARTS      := check-rtl-top check-rtl-lane model cases-check lane-test core-test io-test scan-test \
+                 bench reset-test flow-ci floorplan-check early
+
+# $(call ci_part,target,part it needs,variables)
+ci_part = start=$$(date +%s); \
+	if [ -n "$(2)" ] && [ "$$(cat $(CI_OUT)/$(2).status 2>/dev/null)" != 0 ]; then \
+	    echo "not run, $(2) failed" > $(CI_OUT)/$(1).status; \
+	else \
+	    $(MAKE) --no-print-directory $(1) $(3) > $(CI_OUT)/$(1).log 2>&1; \
+	    echo $$? > $(CI_OUT)/$(1).status; \
+	fi; \
+	echo $$(( $$(date +%s) - start )) > $(CI_OUT)/$(1).seconds; \
+	echo "ci: $(1) ended, status $$(cat $(CI_OUT)/$(1).status), $$(cat $(CI_OUT)/$(1).seconds) s"
+
+ci:
+	rm -rf $(CI_OUT)
+	mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory ci-rtl & $(MAKE) --no-print-directory ci-tests & \
+	$(MAKE) --no-print-directory ci-flow & wait
+	$(MAKE) --no-print-directory ci-verdict
+
+ci-rtl:
+	@$(call ci_part,check-rtl-top,,RTL_JOBS=$(CI_RTL_JOBS) RTL_OUT=$(CI_OUT))
+	@$(call ci_part,check-rtl-lane,,RTL_JOBS=$(CI_RTL_JOBS) RTL_OUT=$(CI_OUT))
+
+ci-tests:
+	@$(call ci_part,model)
+	@$(call ci_part,cases-check)
+	@$(call ci_part,lane-test)
+	@$(call ci_part,core-test)
+	@$(call ci_part,io-test)
+	@$(call ci_part,scan-test)
+	@$(call ci_part,bench)
+	@$(call ci_part,reset-test)
+
+ci-flow:
+	@$(call ci_part,flow-ci)
+	@$(call ci_part,floorplan-check,flow-ci)
+	@$(call ci_part,early,flow-ci,EARLY_JOBS=$(CI_EARLY_JOBS))
+
+# The end of each failed part's log, then every part's result. A missing
+# status counts as a failure.
+ci-verdict:
+	@failed=0; \
+	for part in $(CI_PARTS); do \
+	    result=$$(cat $(CI_OUT)/$$part.status 2>/dev/null || echo missing); \
+	    [ "$$result" = 0 ] && continue; \
+	    failed=$$((failed + 1)); \
+	    echo "ci: $$part failed ($$result), end of $(CI_OUT)/$$part.log:"; \
+	    tail -n 25 $(CI_OUT)/$$part.log 2>/dev/null | sed 's/^/    /'; \
+	done; \
+	for part in $(CI_PARTS); do \
+	    result=$$(cat $(CI_OUT)/$$part.status 2>/dev/null || echo missing); \
+	    case $$result in 0) result=passed ;; [0-9]*) result="failed, exit $$result" ;; esac; \
+	    printf 'ci: %-16s %-26s %6s s\n' $$part "$$result" "$$(cat $(CI_OUT)/$$part.seconds 2>/dev/null)"; \
+	done; \
+	echo "ci: $$(( $(words $(CI_PARTS)) - failed )) passed, $$failed failed"; \
+	[ $$failed = 0 ]
 
 clean:
 	rm -rf $(BUILD)/*
