@@ -210,7 +210,7 @@ table gives the findings.
        change.
      - Section 12.5 states the read cones. The run record gives the cone
        size and the read path's slack.
-     - ``runs/tap-fifo-read.rst`` (251 cells a lane; read path +592.4 ps at
+     - run record tap-fifo-read (251 cells a lane, read path +592.4 ps at
        placement)
    * - T3
      - minor

@@ -136,8 +136,8 @@ end of each epoch. The last fit result of a lane is 0 (none yet), 1 (fitted and
 swapped), 2 (skipped, epoch invalid), 3 (skipped, below ``FIT_MIN_LANE``) or 4
 (aborted by a reset or a channel error). The fits-done count counts results of
 1. EPOCH_VALID reads 1 after a reset, since a new epoch is valid until an event
-of spec section 4.6 marks it. EPOCH_WORDS must be at least 4 W + 512, and an
-epoch shorter than the fit and clear of the previous one is lengthened.
+marks it (specification, section 4.6). EPOCH_WORDS must be at least 4 W + 512,
+and an epoch shorter than the fit and clear of the previous one is lengthened.
 
 5 Lane registers
 ================

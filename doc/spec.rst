@@ -200,8 +200,9 @@ Output cycles with ``llr_valid`` high are counted from reset by u = 0, 1, 2, and
 on. In each cycle with u even, symbol i = (u / 2) mod 3 of that cycle is tapped:
 ``llr_tap[i]`` is 1, and ``tap_data`` carries the tap word with ``tap_valid`` high.
 The tap word holds the level in bits 15:14, the MSB reliability in bits 13:7 and
-the LSB reliability in bits 6:0. ``tap_data`` is zero when ``tap_valid`` is low. The tap is thus one symbol in six, at a
-position that rotates through the cycle.
+the LSB reliability in bits 6:0. ``tap_data`` is zero when ``tap_valid`` is
+low. The tap is thus one symbol in six, at a position that rotates through the
+cycle.
 
 3.8 Configuration target
 ------------------------
@@ -256,20 +257,21 @@ Each lock keeps a read index r, the index of the tap to compare with the next
 corrected word. A corrected word matches when its two bits equal the Gray bits
 of tap r's level. A word whose tap is not available counts as a mismatch. r
 then advances by one. Words are grouped into windows of W words. The lag rule
-uses the next tap index to be written at the window's last word.
+uses the next tap index to be written at the window's last word. The lock acts
+on each event as the table below gives.
 
-=========================  ===================================================
-event                      action
-=========================  ===================================================
-restart                    state HUNT, r = next tap index to be written,
-                           window and fail counts cleared
-HUNT window, matches >= Th state HOLD, fail count 0
-HUNT window, matches < Th  r = r - 1 (the lag grows by one tap); if the lag
-                           would exceed 1,020 taps, r = next tap index
-HOLD window, matches >= Tk fail count 0
-HOLD window, matches < Tk  fail count + 1, epoch marked invalid; at N fails,
-                           state HUNT
-=========================  ===================================================
+============================  ===================================================
+event                         action
+============================  ===================================================
+restart                       state HUNT, r = next tap index to be written,
+                              window and fail counts cleared
+HUNT window, matches >= Th    state HOLD, fail count 0
+HUNT window, matches < Th     r = r - 1 (the lag grows by one tap), or r = next
+                              tap index where the lag would exceed 1,020 taps
+HOLD window, matches >= Tk    fail count 0
+HOLD window, matches < Tk     fail count + 1 and epoch marked invalid, state
+                              HUNT at N fails
+============================  ===================================================
 
 A restart follows a core reset or a reset of the lane. W, the hunt threshold Th,
 the hold threshold Tk and the fail limit N are registers. Counting happens only
@@ -317,7 +319,8 @@ HOLD, a return to HUNT, or a lane or core reset. The validation period ends with
 the second window that ends after the epoch boundary, so that a window spanning
 the boundary and the first full window after it both count toward the retired
 epoch. A window whose last word is the epoch's last word ends inside the epoch,
-and a restart before an epoch's first word belongs to that epoch. The fitting engine starts once every lane's validation period has ended.
+and a restart before an epoch's first word belongs to that epoch. The fitting
+engine starts once every lane's validation period has ended.
 
 4.7 Fitting engine
 ------------------
@@ -335,7 +338,8 @@ width (34 bits, not saturated),
 
 where L(x) = 16 floor(log2 x) + f, and f is the four bits below the leading one
 of x, padded with zeros when x has fewer bits. L is thus log2 in steps of 1/16,
-with a linear interpolation between powers of two. The segment is then
+with a linear interpolation between powers of two. The segment's base and slope
+then follow from the halves left in, as the table below gives.
 
 =====================  ===============================================
 halves left in         base, slope
@@ -444,13 +448,14 @@ reset        effect
 ===========  =================================================================
 lane N       lane N and its interface restart, its maps and targets return to
              their reset values, its lock restarts in HUNT, and its counts for
-             the epoch are marked invalid; a fit in progress for it is aborted
+             the epoch are marked invalid, and a fit in progress for it is
+             aborted
 ``cclk``     taps in flight are dropped, delay lines restart empty, all banks
              are cleared before counting resumes, locks restart in HUNT, the
              epoch count restarts, and lanes keep producing LLRs with the maps
              they hold
-``hclk``     the AHB slave and the host side of the bridge restart; core and
-             lane registers keep their values
+``hclk``     the AHB slave and the host side of the bridge restart, and core
+             and lane registers keep their values
 ===========  =================================================================
 
 7.3 Reset timing
@@ -520,8 +525,9 @@ planned count.
 ---------
 
 The table below gives the count of each unit of the lane at D = 8, from the
-synthesis statistics of run ``lane-synth-d10`` and its D = 8 rerun. The flops are counted in the same
-run's netlist. Each slice's count includes its clock gate.
+synthesis statistics of run ``lane-synth-d10`` and its D = 8 rerun. The flops
+are counted in the same run's netlist. Each slice's count includes its clock
+gate.
 
 ==================  ==================  ========  ==========  ========
 unit                instance            cells     area um2    flops
@@ -689,12 +695,12 @@ five times over.
 11.1 Corners
 ------------
 
-The timing targets are setup at SS, 0.63 V and 100 C, with 5% on-chip
-variation (early derate 0.95, late derate 1.05), and hold at SS and at FF. The SRAM macros have a
-typical view only, so their cell delays are derated by 10% at every corner and
-paths through them are estimates. The clock uncertainties are those of
-section 5. At most 32% of the cells of each level may be SLVT, and hold buffers
-must stay under 8% of each level's cell area.
+The timing targets are setup at SS, 0.63 V and 100 C, with 5% on-chip variation
+(early derate 0.95, late derate 1.05), and hold at SS and at FF. The SRAM
+macros have a typical view only, so their cell delays are derated by 10% at
+every corner and paths through them are estimates. The clock uncertainties are
+those of section 5. At most 32% of the cells of each level may be SLVT, and
+hold buffers must stay under 8% of each level's cell area.
 
 11.2 Port budgets
 -----------------
@@ -970,16 +976,15 @@ first, so that the tree builder does not put them on a tree of their own. Every
 clock gate with more than 48 registers is then cloned, one clone for each
 cluster of at most 24 nearby registers. Without the clones, the slices' gates
 (1,437 registers each) got subtrees several levels deeper than the row gates of
-the buffers, and the lane's placed-tree skew was 157 ps at SS; with them it was
-80.8 ps (runs ``lane-cts-1`` and ``lane-cts-2``). At the top, a gate is also
+the buffers, and the lane's placed-tree skew was 157 ps at SS, against 80.8 ps
+with them (runs ``lane-cts-1`` and ``lane-cts-2``). At the top, a gate is also
 cloned when its registers span more than 40 um, so that no gated leaf runs
 along a lane's whole north edge (run ``top-signoff-1``). After the tree is
 built, each SRAM clock pin joins the leaf net of the nearest register whose
 clock comes from the same source (the same port, or the same gate or its
-clones), the late groups get one delay buffer on each leaf net that they
-share, and the
-early groups move one level up their subtree, never above a clock gate. A
-bank's ``rclk`` and ``wclk`` come from the same clock gate in the RTL, so the
+clones), the late groups get one delay buffer on each leaf net that they share,
+and the early groups move one level up their subtree, never above a clock gate.
+A bank's ``rclk`` and ``wclk`` come from the same clock gate in the RTL, so the
 offset goes on the ``rclk`` branch after the gate.
 
 At the top, each lane's ``lclk`` pin is joined straight to its port after the

@@ -11,7 +11,7 @@ Flat timing links the four lanes as logic under the top (``scripts/flat_timing.t
 and is the hierarchy's own figure. On top-route-4 with the routed lane of
 lane-signoff-3 it missed hold at FF on scan inputs into the lane interfaces'
 sample registers, while sign-off's run on the lane's view passed the same
-paths (``runs/top-route.rst``):
+paths (run record top-route):
 
 .. code-block:: text
 
@@ -34,8 +34,8 @@ wrong reference.
 Fix: the SDC's ``port_reference`` gives ``at_mean_arrival`` everywhere but in
 a flat run (``::sova_flat``, set by ``scripts/flat_timing.tcl``), where it
 takes the mean over the clock's registers outside ``u_laneN`` and names the
-register nearest it. The same layouts, timed again (diagnosis runs in
-``/var/cache``, one mode and corner a session):
+register nearest it. The same layouts, timed again (diagnosis runs outside
+the flow, one mode and corner a session):
 
 .. code-block:: text
 
@@ -43,6 +43,9 @@ register nearest it. The same layouts, timed again (diagnosis runs in
    PASS  func   fast   lclk1                  hold          0.4  u_lane1/u_map/g_symbol[1].u_lsb/llr[5]$_SDFF_PN0_/QN -> u_lane_if1/llr_data[17]$_DFF_P_/D
    PASS  shift  fast   lclk0                  setup      7320.5  scan_lane_in[1] -> u_lane_if0/lane_smp_valid$_DFF_P_/SI
    FAIL  shift  fast   lclk0                  hold         -2.5  u_lane0/u_map/g_symbol[2].u_msb/llr[3]$_SDFF_PN0_/QN -> u_lane_if0/llr_data[33]$_DFF_P_/D
+
+The table below gives the worst slack of each clock after the fix, over SS
+and FF.
 
 =======  =========================  =========================
 clock    func setup / hold (ps)     shift setup / hold (ps)
@@ -84,17 +87,16 @@ later than flat timing does at FF (272 ps for ``llr_data[33]``), and it is
 class keeps over 330 ps, and every input hold class over 100 ps. One of the
 four diagnosis sessions stopped in the SDC on its first start (a Tcl error
 in the reset section, read while the SDC was being edited) and passed when
-started again. The flow's hold repair at the top works
-against the view, so the LLR, tap and read-data captures stop a few ps short
-flat. The view is written by the flow from the lane's own extraction, and
-flat timing uses sign-off's extraction of the lane; the two were not
-compared net by net.
+started again. The flow's hold repair at the top works against the view, so
+the LLR, tap and read-data captures stop a few ps short flat. The view is
+written by the flow from the lane's own extraction, and flat timing uses
+sign-off's extraction of the lane. The two were not compared net by net.
 
 Fix: the top's flow constraints give the lane's view an early derate of
 0.92 (``SOVA_LANE_EARLY_DERATE``), 0.03 below the SDC's 0.95, which is 8 ps
 on a 272 ps arc, so that the flow repairs these captures against the flat
 figure. Sign-off and flat timing keep the SDC's derates. The figures after
-the fix come from make-signoff-2 (``runs/make-signoff.rst``).
+the fix come from make-signoff-2 (run record make-signoff).
 
 make-signoff-2 then missed hold at sign-off by 2.1 ps on one LLR capture
 (``u_lane1/llr_data[8]`` to ``u_lane_if1/llr_data[8]``, FF). The derate does
@@ -105,14 +107,14 @@ routed lane's views that sign-off reads (``sova_lane_fast.lib`` of each, at
 the smallest load). Hold at the lane's outputs is therefore repaired against
 a view 58 ps late, and only the top's hold margin covers it. The repair
 belongs in the ECO, which reads the routed lane's views and sign-off's kind
-of extraction (``runs/top-eco.rst``).
+of extraction (run record top-eco).
 
 make-signoff-3: the top built on the routed lane's views
 =========================================================
 
 The top is now built on the routed lane's views and clock figures
 (``flow/flow.mk``), and its ECO repairs hold on its own extraction with
-those views (``runs/top-eco.rst``, top-eco-5). ``scripts/flat_timing.tcl``
+those views (run record top-eco, top-eco-5). ``scripts/flat_timing.tcl``
 on make-signoff-3, both modes at SS and FF, passes every clock:
 
 .. code-block:: text
@@ -126,6 +128,7 @@ on make-signoff-3, both modes at SS and FF, passes every clock:
    PASS  shift  fast   lclk0                  hold          4.1  u_lane0/u_map/g_symbol[1].u_lsb/product_2[9]$_DFF_P_/QN -> ...
 
 The worst hold of each lclkN (+1.1 ps at FF) lies inside the lanes, as in
-the lane's own run; no path across the lane's boundary is among the worst.
+the lane's own run, and no path across the lane's boundary is among the
+worst.
 The LLR capture that missed by 7.1 ps in make-signoff-2 no longer appears
 among them.

@@ -11,7 +11,7 @@ The top's hold buffers took 9.05% of its cell area on top-route-4 and 11.05%
 in make-signoff-1, against the specification's limit of under 8%
 (``scripts/check_cells.tcl``). Each buffer that repair named ``holdN`` was
 traced through buffers to the start and end of its path and counted by class
-(odb probe on the flow's databases in ``/var/cache``, no timing):
+(odb probe on the flow's databases, no timing):
 
 ==============================  =====================  ==========================
 class                           top-route-4, routed    make-signoff-2, first top
@@ -29,9 +29,10 @@ total                           6,318 (460.6 um2)      6,442 (469.6 um2)
 ==============================  =====================  ==========================
 
 The second column is the first top built for make-signoff-2 (commit
-2c3630a, at global route; it was replaced before routing by the build of
-``runs/make-signoff.rst``). Its lane outputs carry more buffers because the flow now times the lane's view with the early
-derate that flat timing asks for (``runs/flat-timing.rst``). The ports'
+2c3630a, at global route), which the build of run record make-signoff
+replaced before routing. Its lane outputs carry more buffers because the flow
+now times the lane's view with the early derate that flat timing asks for
+(run record flat-timing). The ports'
 share, which the flow's 30 ps tightening of every early input delay
 (``SOVA_PORT_HOLD_MARGIN``) sets, is 14 to 15% of the area. Scan links and
 register-to-register paths are two thirds.
@@ -72,24 +73,24 @@ What is left
 ============
 
 The share follows from the flow's two blanket margins, which were set because
-global-route parasitics read long nets slower than extraction does
-(``runs/top-eco.rst``): 15 ps of hold margin on every path and 30 ps on every
-early input delay. Both are to be replaced by hold repair on extracted
-parasitics in the ECO stage, which needs the ECO's routing to converge
-(``runs/top-eco.rst``). The hold-buffer share stays open in
-``signoff/pending``.
+global-route parasitics read long nets slower than extraction does (run record
+top-eco). They are 15 ps of hold margin on every path and 30 ps on every early
+input delay. Both are to be replaced by hold repair on extracted parasitics in
+the ECO stage, which needs the ECO's routing to converge. The hold-buffer share
+stays open in ``signoff/pending``.
 
 make-signoff-3: the top on the routed lane's views, no port margin
 ==================================================================
 
 Two causes were removed for make-signoff-3. The flow's 30 ps tightening of
-every early input delay (``SOVA_PORT_HOLD_MARGIN``) is gone; what
+every early input delay (``SOVA_PORT_HOLD_MARGIN``) is gone, and what
 global-route wires hide at the ports is left to the ECO's hold repair on
 extracted wires. The top is now built on the routed lane's views, whose
 hold constraints at the lane's 51 constrained inputs read a median of
 12 ps less at FF than the tree-stage views did (from 24 ps less to 13.5 ps
 more), and whose clock-to-output arcs read 27 to 58 ps earlier, measured by
-comparing make-signoff-2's two views arc by arc. The flow's 15 ps hold margin stays.
+comparing make-signoff-2's two views arc by arc. The flow's 15 ps hold margin
+stays. The table below gives the hold buffers of both builds.
 
 ==========================  ==================  ==================
                             make-signoff-2      make-signoff-3
@@ -102,6 +103,6 @@ top sign-off hold, FF       -2.1 ps             +9.2 ps
 ==========================  ==================  ==================
 
 The ECO needed one hold buffer on the extracted routed top
-(``runs/top-eco.rst``, top-eco-5), and sign-off's hold passes at every
+(run record top-eco, top-eco-5), and sign-off's hold passes at every
 corner in both modes. The share was read by ``check_cells.tcl`` on the ECO's
 final database.

@@ -10,7 +10,7 @@ lane-cts
 The lane was placed again with its scan chains stitched after global
 placement (four chains of 4,024 and 4,025 flops), and the clock tree was built
 with the skew schedule applied after it. Both runs used 8 threads and the
-slow and fast corners; figures are at SS with placement parasitics unless a
+slow and fast corners. Figures are at SS with placement parasitics unless a
 corner is named.
 
 lane-cts-1
@@ -53,7 +53,7 @@ registers is cloned before the tree is built, one clone for each cluster of at
 most 24 nearby registers (5 gates, 283 clones), so that every gated subtree
 is one level deep like the row gates. Each chain now visits the flops of its
 strip from the latest scheduled group to the earliest, so that only the step
-into a later group is a hold risk.
+into a later group is a hold risk. The table below compares the two runs.
 
 =============================  ==============  ==============
 figure                         lane-cts-1      lane-cts-2
@@ -69,7 +69,7 @@ hold WNS at FF (ps)            -21.9           +5.9
 =============================  ==============  ==============
 
 The second run's insertion, skew and offsets are those of
-``scripts/check_clock_tree.tcl`` on ``4_cts.odb`` (all four passed); its
+``scripts/check_clock_tree.tcl`` on ``4_cts.odb`` (all four passed). Its
 hold buffers (4,732 of them before a scan input) and areas are from a count
 on the same database. The worst setup path ends at a clock gate's SE pin from
 ``scan_en``, which sign-off holds constant in each mode. The late group sits

@@ -12,7 +12,7 @@ The lane was synthesized first at the planned depth D = 10 in the flow
 count was far above the planned 26,000 cells, so the depth was set to 8, the
 legal value nearest the planned size, and synthesized again (run lane-place-1
 starts from it). A unit-level Yosys count, generic cells before mapping, gives
-the trend over the whole range.
+the trend over the whole range, as the table below shows.
 
 =====  =======================  ====================  ===========
 D      flow synthesis (cells)   generic Yosys cells   flip-flops

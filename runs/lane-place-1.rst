@@ -9,7 +9,8 @@ lane-place-1
 
 The lane at D = 8 was taken through floorplan, scan-flop swap, power grid
 (to M6), and timing-driven global and detailed placement with the slow and
-fast corners loaded. The floorplan check passed on the placed database.
+fast corners loaded. The floorplan check passed on the placed database. The
+table below gives the figures after floorplan and after placement.
 
 ===================  ================  ==================
 figure               after floorplan   after placement

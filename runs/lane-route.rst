@@ -10,7 +10,7 @@ lane-route
 The lane of ``lane-cts-2`` was routed on M1 to M6 and finished (fill cells,
 GDS merge) with 8 threads. The first detailed-routing attempt was stopped by
 the kernel's out-of-memory killer at 80% of its first pass (26 GB), while a
-mutant proof of another run held 20 GB; the second attempt had the machine to
+mutant proof of another run held 20 GB. The second attempt had the machine to
 itself until its last pass.
 
 Global routing had no overflow (M2 50.2%, M3 39.3%, M4 23.8% of their
@@ -30,9 +30,9 @@ close together. Total wire length is 426,742 um.
 
 The table below gives the routed lane against the tree stage. Timing is from
 the flow's database and extracted parasitics (``6_final.spef``) at SS for setup
-and FF for hold; clock figures are from ``scripts/check_clock_tree.tcl`` with
-the same parasitics, cell shares from ``scripts/check_cells.tcl``, utilization
-from ``scripts/check_floorplan.tcl`` (fill and decap left out).
+and FF for hold. Clock figures are from ``scripts/check_clock_tree.tcl`` with
+the same parasitics, cell shares from ``scripts/check_cells.tcl`` and
+utilization from ``scripts/check_floorplan.tcl`` (fill and decap left out).
 
 =============================  ==============  ==============
 figure                         lane-cts-2      lane-route
@@ -59,7 +59,7 @@ lane-eco: slew ECO on the routed lane, not finished
 ===================================================
 
 Sign-off's electrical miss (48 scan-enable pins over the 0.32 ns Liberty
-limit, ``lane-signoff.rst``) is on one net. The flow's own extraction of the
+limit, run record lane-signoff) is on one net. The flow's own extraction of the
 routed lane gives the same slews as sign-off's (0.389 ns on
 ``g_slice[3].u_slice/tag_exchange[2]$_DFF_P_/SE`` in both), so an ECO stage
 can find its nets itself. All 48 pins are loads of ``net10486``, driven by a
@@ -95,8 +95,8 @@ buffers:
 The script now destroys that net's wire and routes again, up to eight times,
 and the second attempt got past the point. Its 0th iteration then reported
 6,380 violations at 60% and 8,473 at 80%, against 0 in the first tenths, and
-peaked at 22 GB. After 91 minutes the memory guard of this session stopped
-it, while the top's detailed routing and sign-off shared the machine. The
+peaked at 22 GB. After 91 minutes a memory guard stopped it, while the
+top's detailed routing and sign-off shared the machine. The
 stage is kept, outside ``make signoff``, and the lane's final database is the
 routed one of ``lane-route``. The miss stays in ``signoff/pending``. What would
 close it: repair the lane at global route with a slew margin (the top now
@@ -124,7 +124,8 @@ layer (``SOVA_LAYER_ADJUSTMENT``: 0.6, 0.45, 0.2, 0.15 and 0.15 on M2 to M6)
 at global routing, so that placement does not read it. On make-signoff-1's
 lane tree the change moved M2's demand to 162,917 and M5's to 62,247, with no
 overflow. The lane also routes on 12 threads now (``LANE_ROUTE_CORES``),
-since the top's stages beside it take three. In make-signoff-2:
+since the top's stages beside it take three. In make-signoff-2 the guides
+read as below, and the table after them compares the two detailed routes.
 
 .. code-block:: text
 

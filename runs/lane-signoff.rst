@@ -11,7 +11,7 @@ lane-signoff
 ``lane-route`` (commit 1c07c41), with both modes at the slow, typical and fast
 corners, in 52 minutes. A first attempt ended without a verdict when the
 kernel's out-of-memory killer stopped the command's own process (9 GB) while
-the top's detailed routing shared the machine; it was run again with four
+the top's detailed routing shared the machine. It was run again with four
 cores.
 
 .. code-block:: text
@@ -57,15 +57,15 @@ scan flush, routed netlist (Icarus)    pass: 4 chains, 8,150 shift edges,
                                        0 wrong or unknown bits, 1,081 s
 =====================================  =====================================
 
-Sign-off writes its parasitics as ``SS.spef``, ``TT.spef`` and ``FF.spef``; the
-clock-tree and flat-timing targets of the Makefile were corrected to those
+Sign-off writes its parasitics as ``SS.spef``, ``TT.spef`` and ``FF.spef``.
+The clock-tree and flat-timing targets of the Makefile were corrected to those
 names after the first attempt failed on a missing ``slow.spef``.
 
 lane-signoff-2: the run with --record
 =====================================
 
 ``signoff run signoff/sova_lane.toml -j 4 --record`` on the same routed lane
-(its ECO did not finish, ``lane-route.rst``), in 51 minutes while the top's
+(its ECO did not finish, run record lane-route), in 51 minutes while the top's
 global routing ran beside it. It wrote the lane's figures to
 ``runs/signoff.csv`` (the file is written by that command).
 
@@ -83,7 +83,7 @@ global routing ran beside it. It wrote the lane's figures to
 Every check but two passed, with the same figures as lane-signoff (setup +13.1
 ps, hold +1.3 ps, 44.7 mW). The scan-enable slew stands open under its pending
 row. The record item failed only because the row that had stood for it was
-still in ``signoff/pending`` once the run had written its figures; the row is
+still in ``signoff/pending`` once the run had written its figures. The row is
 removed. A run after that is needed for a verdict of OPEN, and the top's
 ``levels`` check reads it.
 
@@ -100,6 +100,6 @@ minutes:
    antenna, rebuilt, levels, faults
 
 Every check passes but the scan-enable slew, which stands in
-``signoff/pending``. The top's ``levels`` check reads this run; by the
+``signoff/pending``. The top's ``levels`` check reads this run. By the
 tool's help an OPEN lane leaves the top open, so the top's pending row for
 ``levels`` was removed. No top run has read it yet.

@@ -11,7 +11,7 @@ make-signoff-1
 ==============
 
 ``make signoff SIGNOFF_RECORD=--record`` in a checkout of its own, with
-``build/`` an empty folder outside it, beside this session's other work. The
+``build/`` an empty folder outside it, beside other work on the machine. The
 lane ran with 8 threads, the top with 6, and the sign-off runs with
 ``-j 4``.
 
@@ -32,7 +32,7 @@ The flow is now called with ``-j1`` inside the parallel steps, and the build
 folder was emptied for the second start (commit fcfd869, at 13:25). Its
 checkout was moved forward twice during the lane's first steps, to efdebb8
 (the top's port hold margin and last slew repair) and 0f4ecd4 (the ECO left
-out of ``make signoff``); neither changed an input of the lane, and the top
+out of ``make signoff``). Neither changed an input of the lane, and the top
 had not started. The running make, however, had read the Makefile of
 fcfd869, whose third step still held the top's ECO, so at the start of that
 step (16:51) the run was stopped and started a third time at 0f4ecd4. Both
@@ -40,8 +40,8 @@ levels' folders were kept by their digests:
 
 .. code-block:: text
 
-   flow_stamp: /var/cache/paxton-sova/wt/build/flow/sova_lane kept, inputs unchanged (35 files)
-   flow_stamp: /var/cache/paxton-sova/wt/build/flow/sova_top kept, inputs unchanged (56 files)
+   flow_stamp: .../build/flow/sova_lane kept, inputs unchanged (35 files)
+   flow_stamp: .../build/flow/sova_top kept, inputs unchanged (56 files)
 
 and the run went on from the lane's views and the top's global route, with
 nothing built twice but the lane's views and clock figures (a few minutes).
@@ -103,7 +103,7 @@ buffer, and the netlist then ties and buffers the same name:
    assign cfg_rdata[16] = port_buffer_0_net;
 
 The step now runs only where ``SOVA_PORT_BUFFERS`` is set, in the top's
-configuration; the lane of this run keeps the fault.
+configuration. The lane of this run keeps the fault.
 
 At 17:15 the kernel's out-of-memory killer ended the run (exit 137), when
 its own Python process held 22.4 GB beside the top's detailed route
@@ -140,12 +140,12 @@ the last slew repair and the new power grid). The checks that had ended at
            fail slew/func/TT: 87.55 ps (at most 60), u_core/g_bank[1].u_bank/forward_data[49]$_DFF_P_/CLK; 12 of 5102 pins over
    PASS  exceptions, constrained, sdc, grid, crossings, lvs, coverage, bench, macros, power, routing
 
-Hold passes in both modes at every corner (the port hold margin), the port
-skew passes on every clock, and the data slew misses fell from 13 pins to 3.
-Setup misses by 5.8 ps on the tap FIFO read path of lane 0, and the bank 1
-clock leaf is slower than on top-route-3 (87.6 against 79.4 ps at TT); this
-tree has no driver sizing. The hold row was removed from ``signoff/pending``
-after the run had started.
+Hold passes in both modes at every corner (the port hold margin), the port skew
+passes on every clock, and the data slew misses fell from 13 pins to 3. Setup
+misses by 5.8 ps on the tap FIFO read path of lane 0, and the bank 1 clock leaf
+is slower than on top-route-3 (87.6 against 79.4 ps at TT), since this tree has
+no driver sizing. The hold row was removed from ``signoff/pending`` after the
+run had started.
 
 Later checks of the same run:
 
@@ -175,7 +175,8 @@ The run ended:
    not applicable: frozen, antenna, rebuilt, faults, record
 
 ir and slack failed on rows that no longer had a miss under them (removed
-since) and slack on the 5.8 ps setup miss; levels on the lane's missing run.
+since) and slack on the 5.8 ps setup miss, and levels on the lane's missing
+run.
 Its figures are now the sova_top rows of ``runs/signoff.csv``: setup -5.8
 ps, hold +6.7 ps, 5,117.2 um2 of cells, 362,502 um of wire, 58.8 mW.
 
@@ -204,12 +205,12 @@ The own checks
    FAIL  func   slow   lclk0                  hold        -30.7  scan_lane_in[3] -> u_lane_if0/lane_smp_data[14]$_DFF_P_/SI
 
 This build's top has the tree of top-cts-5, so its clock figures are those of
-top-route-3 again; top-route-4 and top-cts-11 hold the tree changes
-(``runs/top-route.rst``, ``runs/top-cts.rst``). Flat timing fails on its own
-terms: the lane's sign-off run had written its netlist and extraction before
-it was ended, and the port buffers' nets of the lane's constant outputs
-(above) are not matched between the two, so 128 loaded nets have no
-parasitics; the rest is timed as given.
+top-route-3 again. top-route-4 and top-cts-11 hold the tree changes (run
+records top-route and top-cts). Flat timing fails on its own terms. The lane's
+sign-off run had written its netlist and extraction before it was ended, and
+the port buffers' nets of the lane's constant outputs (above) are not matched
+between the two, so 128 loaded nets have no parasitics. The rest is timed as
+given.
 
 The last own checks and the verdict:
 
@@ -244,17 +245,17 @@ own targets (``make lane-abstract-cts lane-clock``, then ``make
 lane-abstract``, commit 61df3c9, from 20:56), and the top's placement, tree
 and global route by ``make top-grt`` beside the lane's routing. The top was
 built three times while the lane routed: the first (7ddcc35) was stopped to
-add the lane view's early derate (``runs/flat-timing.rst``), and the second
+add the lane view's early derate (run record flat-timing), and the second
 (2c3630a) missed the crossing bound of lane 0's reset by 61 ps at global
 route, which led to the new form of the lane-crossing step
-(``runs/slew.rst``). The third (0a72514) is the top of this run. ``make
+(run record slew). The third (0a72514) is the top of this run. ``make
 signoff`` itself started at 23:14 on commit 0438613, which differs from
 0a72514 in records only, and kept both levels by their digests:
 
 .. code-block:: text
 
-   flow_stamp: /var/cache/paxton-sova/wt2/build/flow/sova_lane kept, inputs unchanged (37 files)
-   flow_stamp: /var/cache/paxton-sova/wt2/build/flow/sova_top kept, inputs unchanged (62 files)
+   flow_stamp: .../build/flow/sova_lane kept, inputs unchanged (37 files)
+   flow_stamp: .../build/flow/sova_top kept, inputs unchanged (62 files)
 
 Stages
 ------
@@ -275,7 +276,7 @@ views, clock figures   about 5 min     n/a
 
 The lane took 127 minutes from synthesis to its views (20:56 to 23:04), its
 detailed route 1 h 31 min against 2 h 46 min in make-signoff-1
-(``runs/lane-route.rst``). The top's detailed route took 32.7 minutes of
+(run record lane-route). The top's detailed route took 32.7 minutes of
 router time on 12 threads (55 minutes on 6 in make-signoff-1), with a peak of
 20.9 GB. The top's routing ran alone from 23:18 to 00:00, and the lane's
 sign-off run started at 00:00.
@@ -284,8 +285,8 @@ The lane's sign-off run
 -----------------------
 
 ``signoff run signoff/sova_lane.toml -j 4 --record``, from 00:00 to 00:50.
-Until 00:19 it shared the machine with top-eco-2 (``runs/top-eco.rst``) and
-a run of CI's flow and early checks in another folder; top-eco-2 was
+Until 00:19 it shared the machine with top-eco-2 (run record top-eco) and
+a run of CI's flow and early checks in another folder. top-eco-2 was
 stopped when free memory reached zero, while the run's Python process held
 22.8 GB:
 
@@ -303,7 +304,7 @@ stopped when free memory reached zero, while the run's Python process held
    SIGNOFF PASS sova_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 The scan-enable slew of lane-signoff-3 is gone with the enable buffered by
-slice and unit (``runs/slew.rst``). The run's figures, as written to
+slice and unit (run record slew). The run's figures, as written to
 ``runs/signoff.csv``:
 
 =========================  ==================  ==================
@@ -349,10 +350,11 @@ which passes on the lane's own SIGNOFF PASS of the same GDS. Two new misses
 are left. One LLR capture at the top misses hold by 2.1 ps at FF: the flow
 repaired it against the lane's tree-stage views, which put that pin's
 clock-to-output at 337.5 ps where the routed lane's views that sign-off reads
-give 279.2 ps (``runs/flat-timing.rst``). A gate output in lane 3's
+give 279.2 ps (run record flat-timing). A gate output in lane 3's
 configuration channel has 0.327 ns of slew against 0.32 at SS. Both are the
-ECO's work on the routed top (``runs/top-eco.rst``), which has not yet run
-to the end, and both stand in ``signoff/pending``.
+ECO's work on the routed top (run record top-eco), which has not yet run
+to the end, and both stand in ``signoff/pending``. The table below compares
+the top's two sign-off runs.
 
 =========================  ==================  ==================
 figure                     make-signoff-1      make-signoff-2
@@ -371,9 +373,9 @@ verdict                    FAIL, 24 passed     FAIL, 27 passed
 
 The top's power and IR drop now count the four lanes at the lane run's own
 power (44.39 mW each), which make-signoff-1 could not, since its lane run
-was killed. The wire grew by 99 mm; the tap FIFOs' storage outputs, which
+was killed. The wire grew by 99 mm. The tap FIFOs' storage outputs, which
 now cross to the core, were estimated at about 100 mm from the placement
-(``runs/tap-fifo-read.rst``), and the lane-crossing chains add to it.
+(run record tap-fifo-read), and the lane-crossing chains add to it.
 
 The layout pictures of this run are ``img/top_ms2.png`` and
 ``img/lane_ms2.png`` (``make pictures PICTURE_STAGE=6_final``).
@@ -411,8 +413,8 @@ Every ``lclkN`` limit now passes after routing (make-signoff-1: lclk0
 insertion 564.3 ps, skew up to 225.2 ps), and so does ``cclk``'s insertion
 (396.3 ps before). ``cclk``'s skew misses by 2.0 ps. Flat timing passes every
 setup, the tap FIFO's crossing included, and every hold but the LLR capture
-that sign-off also misses; the scan-input misses of make-signoff-1 are gone
-(``runs/flat-timing.rst``).
+that sign-off also misses. The scan-input misses of make-signoff-1 are gone
+(run record flat-timing).
 
 The scan flush and the verdict:
 
@@ -428,17 +430,17 @@ The scan flush and the verdict:
    make signoff end rc=2 Sat Dec 26 03:15:19 UTC 2026 240 min
 
 ``make signoff`` took 240 minutes from its start (23:14) to its verdict, with
-both levels' builds already made; from the lane's synthesis (20:56) it was
-6 h 19 min, which includes the two top builds that were replaced while the
-lane routed (about 45 minutes of top work, run beside the lane) and
-15 minutes of restarts. Counting the stages alone, one pass from an empty folder is about 2 h 7 min
-to the lane's views (the top's placement, tree and global route, 22 minutes,
-beside them), 42 minutes for the top's routing and finish, 50 minutes for
-the lane's sign-off, about 90 minutes for the top's (its DRC alone took 89
+both levels' builds already made. From the lane's synthesis (20:56) it was 6 h
+19 min, which includes the two top builds that were replaced while the lane
+routed (about 45 minutes of top work, run beside the lane) and 15 minutes of
+restarts. Counting the stages alone, one pass from an empty folder is about 2 h
+7 min to the lane's views (the top's placement, tree and global route, 22
+minutes, beside them), 42 minutes for the top's routing and finish, 50 minutes
+for the lane's sign-off, about 90 minutes for the top's (its DRC alone took 89
 minutes, with the other checks beside it) and 60 minutes for the own checks:
-about 6 h 10 min, against the goal of 4.5 hours. With one large job at a
-time no run was killed for memory; the top's DRC and the own checks, which
-run after it, are now the longest steps after the lane's routing.
+about 6 h 10 min, against the goal of 4.5 hours. With one large job at a time
+no run was killed for memory. The top's DRC and the own checks, which run after
+it, are now the longest steps after the lane's routing.
 
 make-signoff-3
 ==============
@@ -446,9 +448,9 @@ make-signoff-3
 Commit 88888e9. The top is built on the routed lane's views and clock
 figures, without the flow's port hold margin, with a gate clone on each
 bank SRAM clock pin, and ``make signoff`` runs the top's ECO
-(``runs/top-eco.rst``, top-eco-5). The lane's inputs are those of
+(run record top-eco, top-eco-5). The lane's inputs are those of
 make-signoff-2, so its folder was a copy of make-signoff-2's lane, kept by
-its digest; this run is not from an empty folder.
+its digest. This run is not from an empty folder.
 
 How it ran
 ----------
@@ -459,7 +461,7 @@ from 04:00 (top global route done at 04:31, 3 threads), then ``top-final``
 from 04:37, whose detailed route took 34.7 minutes on 12 threads. Checking
 out the commit in that worktree during the run renewed the dates of the
 top's configuration and SDC, and the flow's make then began the top again
-from synthesis after routing; it was stopped in its tree stage at 05:18.
+from synthesis after routing. It was stopped in its tree stage at 05:18.
 Those stages (synthesis to placement) were rewritten with the same inputs,
 and the routed database stayed.
 
@@ -491,8 +493,8 @@ The top's sign-off run
 
 ``make signoff-top SIGNOFF_RECORD=--record`` from 08:37 to 10:22, alone but
 for the top's own checks from 09:54 (``make signoff-own-top``, which reads
-the run's SPEF, started once the run had written it; its DRC windows were
-the only work left):
+the run's SPEF, started once the run had written it, when its DRC windows
+were the only work left):
 
 .. code-block:: text
 
@@ -507,6 +509,8 @@ the only work left):
    PASS  drc          3 of 3 items passed, 6172 s
    PASS  levels       1 of 1 items passed, 0 s
    SIGNOFF PASS sova_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The table below sets the top's figures against make-signoff-2.
 
 =========================  ==================  ==================
 figure (sova_top)          make-signoff-2      make-signoff-3
@@ -523,10 +527,10 @@ wire length                461,122 um          459,526 um
 
 The worst setup path ends at a delay line's SRAM address pin
 (``u_core/g_lane[3].u_delay_line/u_ram/u_ram/addr_in[0]``), so that figure
-rests on the SRAM's typical-only view and is an estimate; the worst hold is
+rests on the SRAM's typical-only view and is an estimate. The worst hold is
 ``u_ahb_slave/bridge_write`` from ``ahb_hwrite``. The DRC took 103 minutes
 (89 in make-signoff-2). The lane's run renewed nothing in
-``runs/signoff.csv``, since its figures equal make-signoff-2's; the top's
+``runs/signoff.csv``, since its figures equal make-signoff-2's, and the top's
 run renewed its rows.
 
 The own checks and the verdict
@@ -557,8 +561,8 @@ its sign-off run had written its SPEF (09:54 to 10:36):
    signoff: own-checks-lane exit 0
    signoff: own-checks-top exit 2
 
-Both levels are signed off; of the project's own checks only the ``cclk``
-tree misses (``runs/top-cts.rst``), and it stands in ``signoff/pending``.
+Both levels are signed off. Of the project's own checks only the ``cclk``
+tree misses (run record top-cts), and it stands in ``signoff/pending``.
 
 Stage times
 -----------
@@ -584,5 +588,5 @@ top own checks                               42 min
 That is about 7 hours, against the goal of 4.5: building the top on the
 routed lane's views puts the top's placement after the lane's routing, the
 ECO adds 45 minutes, and the top's DRC, which is sign-off's own, took 103
-minutes. No job of the run itself was killed for memory; the OOM kill came
+minutes. No job of the run itself was killed for memory. The OOM kill came
 from a partial CI run started beside it.

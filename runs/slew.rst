@@ -33,7 +33,7 @@ collector, map, configuration, tap) a BUFx12 of its own, which drives a BUFx4
 for each cluster of at most 32 nearby enable pins (clusters by halving along
 the longer side, as the clock gates' clones are made). Repair then buffers
 only the nets above the units' drivers. On make-signoff-1's placement the
-step made 10 drivers and 723 leaf buffers; in make-signoff-2's lane it made
+step made 10 drivers and 723 leaf buffers. In make-signoff-2's lane it made
 the same (``FLW-0952``), and placement's repair then found 13 slew
 violations in the whole lane:
 
@@ -57,7 +57,7 @@ top-route-4 the misses were scan links of lane 0 as well (391.7, 384.6 and
 0 (which has no rows) or up a channel. Every chain of lane N starts and ends
 below the lane while all but 19 of the top's ``lclkN`` registers stand above
 it, so each of the 16 lane chains passes its lane twice whatever the order
-(32 links); the stitcher already makes no more than that.
+(32 links). The stitcher already makes no more than that.
 
 Fix: after stitching, ``flow/scripts/top_scan.tcl`` gives every scan link
 longer than 60 um BUFx4 buffers spread along the shortest path that keeps
@@ -79,16 +79,16 @@ global route: nets over a lane or in the margin   8                       0
 global route: worst scan-net slew (estimate)      833 ps                  225 ps
 ================================================  ======================  ======================
 
-On a trial placement of the top (``/var/cache``, placement stage only) the
+On a trial placement of the top (outside the flow, placement stage only) the
 scan step buffered 56 links with 236 buffers. The first form of the crossing
-step led all far loads of a net through one chain to their centre; it gave
+step led all far loads of a net through one chain to their centre. It gave
 five nets 23 buffers, but lane 0's reset then reached the host's
 synchronizer 300 ps later, and the first top of make-signoff-2 missed that
 crossing's 888.6 ps bound by 61 ps at global route. The step now takes out
 the net's placement repair buffers and gives each group of far loads within
 100 um its own chain of BUFx12 every 80 um. On the same trial placement it
 gave four nets 87 buffers, and the crossing of lane 0's reset to the host
-had +160.8 ps at placement against +56.3 ps before the step. The sign-off figures follow
-from ``runs/make-signoff.rst``. Lane 0's crossings now go through the
-channel between lanes 0 and 1, about 470 um with eight or nine buffers, and
-setup at placement did not change.
+had +160.8 ps at placement against +56.3 ps before the step. The sign-off
+figures follow in run record make-signoff. Lane 0's crossings now go through
+the channel between lanes 0 and 1, about 470 um with eight or nine buffers,
+and setup at placement did not change.

@@ -45,19 +45,20 @@ core block during global placement: every combinational cell in the fan-in of
 block, and the long wires are the storage outputs, which are an ``lclkN`` to
 ``cclk`` crossing under the crossing bound of 888.6 ps and settle two
 synchronizer cycles before the reader uses them. The RTL is unchanged. The
-change was reviewed (``doc/design_review.rst``, section 2); the review's one
-finding on the RTL (T1, ``rd_data`` enabled without the read reset) stands
-open.
+change was reviewed (Design review, section 2), and the review's one finding
+on the RTL (T1, ``rd_data`` enabled without the read reset) stands open.
 
-The trial placement of the top with this change (``/var/cache`` build of the
-placement stage, the lane's tree-stage views, placement parasitics, ideal
-clocks, SS):
+The trial placement of the top with this change (a build of the placement
+stage outside the flow, the lane's tree-stage views, placement parasitics,
+ideal clocks, SS):
 
 .. code-block:: text
 
    [INFO FLW-0937] 404 lane-interface registers on cclk and hclk and 1004 read cells set firm from 512.8 160.4 um.
    u_lane_if0/u_tap_fifo/rd_bin[0] -> u_lane_if0/u_tap_fifo/rd_data[3]/D          slack 592.36 (MET)
    u_lane_if0/u_tap_fifo/mem[2][8] -> u_lane_if0/u_tap_fifo/rd_data[8]/D (bound)  arrival 760.08, slack 104.41 (MET)
+
+The table below sets both paths against the run that failed.
 
 ====================================================  ==================  ==================
 path                                                  before              after
@@ -69,4 +70,4 @@ storage to ``rd_data`` (crossing, 888.6 ps bound)     n/m                 +104.4
 Each lane's cone is 251 cells. The crossing now carries 128 storage outputs
 a lane instead of 16 read-data wires (about 100 mm more wire at the top, an
 estimate from the placement), and placement's repair put five buffers on the
-one traced above. The routed figures follow from ``runs/make-signoff.rst``.
+one traced above. The routed figures follow in run record make-signoff.

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   top-eco.rst : the top's misses traced to global route, and the first ECO
+   top-eco.rst : top misses traced to global route, and the ECO
    ===========================================================================
 
 #######
@@ -10,14 +10,14 @@ top-eco
 The top's sign-off misses of top-signoff-3 (hold on port paths, data slew on
 the tap FIFO's read side, one bank leaf's clock slew, VSS drop) were traced on
 top-route-3 with the flow's own databases. Each cause led to a change of the
-flow, made before the first ``make signoff`` (``runs/make-signoff.rst``).
+flow, made before the first ``make signoff`` (run record make-signoff).
 
 Hold on the port paths
 ======================
 
 The same path was timed at FF with the flow's global-route parasitics on
-``5_1_grt.odb`` and with sign-off's extraction on ``6_final.odb``
-(``/var/cache`` probes in openroad, the lane's tree-stage views, fast corner
+``5_1_grt.odb`` and with sign-off's extraction on ``6_final.odb`` (probes
+in openroad outside the flow, the lane's tree-stage views, fast corner
 only):
 
 .. code-block:: text
@@ -37,7 +37,7 @@ interface (``D`` from ``smpN_*`` or ``SI`` from ``scan_lane_in``), worst
 -21.8 ps. Inside the block the two parasitics agree to a few ps.
 
 Fix: the SDC takes ``SOVA_PORT_HOLD_MARGIN`` from the flow (30 ps in the
-top's configuration) and lowers every early input delay by it; sign-off sets
+top's configuration) and lowers every early input delay by it. Sign-off sets
 its mode and reads the budgets unchanged.
 
 Slew on the tap FIFO's read side
@@ -107,9 +107,8 @@ new and resized cells legalized with every other cell locked.
 Two earlier starts ended before routing, one on the route command's
 iteration argument (``STA-0574``), one killed for memory while CI's proofs
 ran beside it. The repairs closed setup, hold and slew on the extracted
-parasitics. The
-detailed router, started with the old wires in place and only the touched
-nets' wires removed, did not converge:
+parasitics. The detailed router, started with the old wires in place and only
+the touched nets' wires removed, did not converge:
 
 .. code-block:: text
 
@@ -123,9 +122,9 @@ against 370 violations at 20% of the first pass of the top's own detailed
 route. It was stopped there. The router had guides for every net and read the
 old wires as conflicts. The script now removes every signal wire after the
 incremental global route and routes the whole top again from the guides, as
-a fresh detailed route does (about an hour on 8 threads); that version has
+a fresh detailed route does (about an hour on 8 threads). That version has
 not run yet, and ``top-eco`` is not part of ``make signoff``. The lane's
-slew ECO (``lane-eco``, ``runs/lane-route.rst``) left the old wires in place
+slew ECO (``lane-eco``, run record lane-route) left the old wires in place
 too, which likely explains its growth to 8,473 violations.
 
 The cause of top-eco-1's growth (probes on top-route-4)
@@ -134,7 +133,7 @@ The cause of top-eco-1's growth (probes on top-route-4)
 The same routed top (top-route-4's ``6_final.odb``, the lane's routed views)
 was given to the detailed router in a session of its own with each step of
 the ECO added or left out, and only the first tenth of the router's first
-pass was watched (2 threads each, ``/var/cache`` probes):
+pass was watched (2 threads each, probes outside the flow):
 
 ==========================================================  =========================
 session before ``detailed_route``                           violations at 10%
@@ -162,8 +161,8 @@ guides.
 top-eco-2 (the new form on top-route-4)
 ---------------------------------------
 
-``top_eco.tcl`` in its new form on the same top (2 threads, ``/var/cache``
-probe, routing only the touched nets):
+``top_eco.tcl`` in its new form on the same top (2 threads, a probe outside
+the flow, routing only the touched nets):
 
 .. code-block:: text
 
@@ -193,7 +192,7 @@ top-eco-3 (make-signoff-2's top)
 --------------------------------
 
 The new form on a copy of make-signoff-2's routed top, with the routed
-lane's views (8 threads, ``/var/cache``, outside ``make signoff``):
+lane's views (8 threads, outside ``make signoff``):
 
 .. code-block:: text
 
@@ -224,8 +223,8 @@ top-eco-4 (make-signoff-2's top, retry past DRT-1231)
 -----------------------------------------------------
 
 The same top with the DRT-1231 retry of ``lane_eco.tcl`` added and 12
-threads, the SDC read without the flow's port hold margin (``/var/cache``
-trial):
+threads, the SDC read without the flow's port hold margin (a trial outside
+the flow):
 
 .. code-block:: text
 
@@ -244,7 +243,7 @@ Hold read -10.5 ps before the repairs with and without the port margin, so
 that figure is the lane view's early derate of the flow's SDC (0.92 on the
 lane's arcs, which flat timing asks for), not the margin. The router's
 passes each swept the whole top in about 15 minutes for 30 touched nets and
-held about 1,200 violations; the same pin stopped the third pass at 40%, and
+held about 1,200 violations. The same pin stopped the third pass at 40%, and
 the second attempt started again near 1,300 violations. It was stopped after
 35 minutes, the time in which the top's own detailed route converges from
 its guides (34.5 minutes on 12 threads in make-signoff-2).
@@ -253,16 +252,17 @@ Routing only the touched nets therefore saves nothing on this router, which
 sweeps every region in its first passes, and it does not converge. The ECO
 now removes every signal wire after the placement edits and routes the top
 again from its guides (``SOVA_ECO_REROUTE=all``), which only new and resized
-cells change; the retry stays in ``flow/scripts/route_eco.tcl`` for both
+cells change. The retry stays in ``flow/scripts/route_eco.tcl`` for both
 levels' ECOs. ``top-eco`` is part of ``make signoff``.
 
 top-eco-5 (make-signoff-3)
 --------------------------
 
-``make signoff`` now runs ``top-eco`` on the routed top (``runs/make-signoff.rst``,
-make-signoff-3): extraction in its own session, then the repairs on that
-extraction and the routed lane's views (12 threads), with every signal wire
-removed after the placement edits and the top routed again from its guides:
+``make signoff`` now runs ``top-eco`` on the routed top (run record
+make-signoff, make-signoff-3): extraction in its own session, then the repairs
+on that extraction and the routed lane's views (12 threads), with every signal
+wire removed after the placement edits and the top routed again from its
+guides:
 
 .. code-block:: text
 
@@ -288,5 +288,5 @@ on the tree-stage views, needed 24 in top-eco-4). The slew repair took the
 one pin over 0.32 ns (``u_lane_if3/u_cfg_channel/_249_/Y``, 0.345 ns) and
 ten near it. The eight clock-gate clones that drive the banks' SRAM clock
 pins read over the ECO's 60 ps clock-slew threshold at SS, which it cannot
-size up since it sizes buffers only; sign-off judges clock slew at TT. The
+size up since it sizes buffers only. Sign-off judges clock slew at TT. The
 route from the guides converged in 32.6 minutes with a peak of 23.2 GB.

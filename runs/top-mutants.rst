@@ -37,7 +37,7 @@ The lane's survivors still need better tests:
    survivor 20: sova_lane_distributor.sv:152 bit 2 of a constant inverted in 'drain[b]'
    survivor 99: sova_lane_distributor.sv:139 rst_n_2 stuck at 1 in 'drain[b] <= 3'd0'
 
-After the fix the top's mutant run passed (2 of 3 items; the third was the
+After the fix the top's mutant run passed (2 of 3 items, the third being the
 pending row, now removed), in 904 s. Its survivors, which also need better
 tests, are these:
 

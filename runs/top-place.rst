@@ -42,9 +42,9 @@ layout picture is ``img/top_place.png``. The top's own cells came out at
 and not 2.5.
 
 This run was made before the configuration channel stopped capturing the
-lane's upper read half, and before the delay-line packing fix of
-``top-mutants.rst``, so the top was synthesized and placed again (top-place-3)
-from the fixed RTL, with the same scripts and 6 threads. Synthesis gave 29,226
+lane's upper read half, and before the delay-line packing fix (run record
+top-mutants), so the top was synthesized and placed again (top-place-3) from
+the fixed RTL, with the same scripts and 6 threads. Synthesis gave 29,226
 cells. After detailed placement the lane clocks and ``hclk`` keep their margin
 and ``cclk`` misses by 12.9 ps on 9 endpoints.
 
@@ -76,5 +76,5 @@ lock's window-end compare into its fail count, with two high-fanout nets
      -12.91   slack (VIOLATED)
 
 Registering the window-end flag a cycle ahead would take the compare off this
-path; that is the next change to try. The picture ``img/top_place.png`` is of
-top-place-2, whose floorplan is the same.
+path, and that is the next change to try. The picture ``img/top_place.png`` is
+of top-place-2, whose floorplan is the same.

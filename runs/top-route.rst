@@ -7,17 +7,17 @@
 top-route
 #########
 
-The top was routed three times from global route; the third is the top's
+The top was routed three times from global route, and the third is the top's
 layout now.
 
 top-route-1 (top-cts-3)
 =======================
 
 ``make -f flow/flow.mk top-route FLOW_CORES=8`` on top-cts-3's ``5_1_grt.odb``
-(setup -168.1 ps and hold -211.7 ps at global route, see ``top-cts.rst``).
-Three earlier attempts in the last session were stopped to keep the lane's
-routing and sign-off from running out of memory; this one ran with the lane's
-ECO beside it and peaked at 18.7 GB.
+(setup -168.1 ps and hold -211.7 ps at global route, see run record
+top-cts). Three earlier attempts were stopped to keep the lane's routing and
+sign-off from running out of memory. This one ran with the lane's ECO beside
+it and peaked at 18.7 GB.
 
 .. code-block:: text
 
@@ -80,7 +80,7 @@ final report and GDS (``make -f flow/flow.mk top-final FLOW_CORES=8``).
    Elapsed time: 52:31.49[h:]min:sec. ... Peak memory: 19894428KB.
 
 The flow's own drop analysis in the final report gives the VSS miss that
-sign-off found on top-route-2 (``top-signoff.rst``):
+sign-off found on top-route-2 (run record top-signoff):
 
 .. code-block:: text
 
@@ -114,8 +114,8 @@ The routed top is ``img/top_route.png`` (``make -f flow/flow.mk pictures``).
 top-route-4 (top-cts-10)
 ========================
 
-Global and detailed routing of top-cts-10 (``runs/top-cts.rst``) on the same
-placement as top-route-3, with this session's global-route changes (port
+Global and detailed routing of top-cts-10 (run record top-cts) on the same
+placement as top-route-3, with the global-route changes made alongside it (port
 hold margin, buffers kept through timing repair, last slew repair), global
 route with 4 threads and detailed route with 6, then fill, the final report
 and GDS. Its placement still has the old power grid, so the flow's own VSS
@@ -180,14 +180,14 @@ sign-off setup / hold (ps)         -8.2 / -22.6    +9.9 / +2.4
 
 lclk1 and lclk2 now pass their skew, lclk0 and lclk3 miss by 22.7 and 13.2
 ps, and cclk misses by 8.9 ps of insertion and 8.0 ps of skew. The layout is
-``img/top_route4.png``. It was not given a complete sign-off run: this
-session's ``make signoff`` (``runs/make-signoff.rst``) builds the top from
-the commit before these tree changes.
+``img/top_route4.png``. It was not given a complete sign-off run, since the
+first ``make signoff`` (run record make-signoff, make-signoff-1) builds the
+top from the commit before these tree changes.
 
 Flat timing of top-route-4 with the routed lane (``scripts/flat_timing.tcl``
 in sta, each mode at each corner in a session of its own), from the flow's
-netlist of top-route-4 (``6_final.v``; the partial sign-off run wrote no
-netlist) with that run's SS and FF extraction, and the routed lane's
+netlist of top-route-4 (``6_final.v``, since the partial sign-off run wrote
+no netlist) with that run's SS and FF extraction, and the routed lane's
 sign-off netlist and extraction (lane-signoff-3) on each of the four copies.
 Worst slack per clock and mode over SS and FF, setup / hold in ps:
 

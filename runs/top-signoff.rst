@@ -13,8 +13,8 @@ top-signoff-1: the first complete run
 ``signoff run signoff/sova_top.toml -j 6 -D lane=build/flow/lane_pre_eco`` on
 top-route-2 (top-cts-4), with both modes at the slow, typical and fast corners,
 in 59 minutes (drc alone 3,522 s). The lane's folder was a copy of the routed
-lane's views and GDS, taken while the lane's ECO ran (``runs/lane-route.rst``);
-the ECO did not finish, so the copy is the lane's final layout.
+lane's views and GDS, taken while the lane's ECO ran (run record lane-route).
+The ECO did not finish, so the copy is the lane's final layout.
 
 .. code-block:: text
 
@@ -55,13 +55,13 @@ Diagnosis, item by item:
 * gatesim and rtl: the layout had changed the function. The rtl proof showed
   the four delay-line SRAMs' ``clk`` unmatched and 144 ``u_lock`` queue
   registers different. After the tree, ``clock_offsets.tcl`` joined each SRAM
-  clock pin to the leaf net of the nearest register of its module; for the
+  clock pin to the leaf net of the nearest register of its module. For the
   delay lines that register sat behind a register-enable clock gate
   (``u_delay_line/_410_``), so the SRAM was clocked only when that gate was on.
   Walking each SRAM's clock up to its source on the routed top showed it:
   ``u_core/g_lane[0].u_delay_line/u_ram/u_ram/clk -> ICG:u_core/g_lane[0].u_delay_line/_410_``.
   The join now takes only a leaf whose clock comes from the same source as
-  the pin's old net (the same port, or the same gate and its clones); on the
+  the pin's old net (the same port, or the same gate and its clones). On the
   next tree the delay lines' clocks trace to ``cclk`` and the banks' to their
   own gate's clones, as in the RTL. The failing gate-level benches all read
   lock state or bank counts that pass through the delay lines.
@@ -70,8 +70,8 @@ Diagnosis, item by item:
   They are added to ``[[inserted]]``; the other four differences were the
   delay lines' clocks.
 * structure: the AHB-Lite slave reads ``haddr[15:2]``, ``htrans[1]`` and
-  ``hsize``; the 26 other input bits are listed under ``[[allow]]`` with that
-  reason.
+  ``hsize``, and the 26 other input bits are listed under ``[[allow]]`` with
+  that reason.
 * crossings: the entry for the lanes' scan outputs matched no crossing and was
   removed.
 * electrical port_buffers: scan chains are stitched to their ports after the
@@ -87,8 +87,8 @@ Diagnosis, item by item:
   top (``SOVA_GATE_SPAN``).
 * clocks port_skew: the sample registers of each lane interface are 145 to
   181 ps before their clock's mean at SS. They are the two leaf nets that six
-  rounds of one BUFx4 each left early; the balance step now adds a chain sized
-  to the gap, with buffers of the leaf driver's type.
+  rounds of one BUFx4 each left early. The balance step now adds a chain
+  sized to the gap, with buffers of the leaf driver's type.
 * slack: hold 2 ps short on seven SRAM write-enable pins at FF, after repair
   to a 6 ps margin on global-route parasitics. The top now repairs hold to
   15 ps.
@@ -97,9 +97,9 @@ Diagnosis, item by item:
   the channels. VDD passes. The VSS rail on the lane side of those rows has no
   strap down to it, and reaches the grid only along the M1 and M2 rails. This
   needs a change of the top's power grid at the floorplan, and stays open.
-* levels: the lane's own run had judged the same GDS but failed; the lane's
-  run with ``--record`` was started next.
-* record: the run was not made with ``--record``; the next one is.
+* levels: the lane's own run had judged the same GDS but failed, and the
+  lane's run with ``--record`` was started next.
+* record: the run was not made with ``--record``, and the next one is.
 
 top-signoff-2: top-route-3, stopped after ten minutes
 =====================================================
@@ -140,7 +140,7 @@ registers and the bank SRAM's ``wclk`` pin, which the SRAM clock join put on
 it.
 
 ``[[inserted]]`` takes ports only, so the lanes' rewired ``scan_in`` pins are
-now held at 0 in the comparison (``hold``), as ``scan_en`` is; with that,
+now held at 0 in the comparison (``hold``), as ``scan_en`` is. With that,
 ``signoff run --only rtl,equiv --out build/signoff/top_equiv`` passed equiv
 (6 of 6 items, 72 s). Its rtl proof was stopped by the same memory shortage.
 
@@ -209,8 +209,8 @@ four-entry queue as a memory and names its flops by pairs of words
 ``1_2_yosys.v`` for the RTL's ``queue_bits[0..3][0..1]`` and
 ``queue_taps[0..3][0..15]``), so the proof pairs different bits by name.
 ``equiv`` (netlist against synthesis) and the gate-level benches pass. The
-queues are now listed under ``[[retimed]]``; with that entry, the rtl check
-alone passed (``signoff run signoff/sova_top.toml -j 2 --only rtl --out
+queues are now listed under ``[[retimed]]``, and with that entry the rtl
+check alone passed (``signoff run signoff/sova_top.toml -j 2 --only rtl --out
 build/signoff/top_rtl``, 188 s):
 
 .. code-block:: text
@@ -258,5 +258,5 @@ port buffers:
    PASS sova_top flush
 
 The script's first line for each level also prints the database that an
-earlier run wrote a netlist from (``4_cts.odb``); the netlists simulated here
+earlier run wrote a netlist from (``4_cts.odb``). The netlists simulated here
 are the two ``6_final.v`` files it names first.

@@ -2,29 +2,9 @@
 # check_cells.tcl : SLVT and hold-buffer shares of a level
 # ============================================================================
 
-# Run by openroad with the level's flow settings in the environment.
-# SOVA_CHECK_DB is a database under the results folder, or a path.
+source [file join [file dirname [info script]] check_common.tcl]
 
-set failures {}
-
-proc fail {message} {
-    global failures
-    lappend failures $message
-    puts "FAIL  $message"
-}
-
-proc pass {message} {
-    puts "PASS  $message"
-}
-
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "setting $name is missing"
-    }
-    return $::env($name)
-}
-
-# Specification's limits in percent
+# Share limits in percent
 set slvt_limit 32.0
 set hold_limit  8.0
 
@@ -34,6 +14,7 @@ if {[catch {
     # Database
     # ------------------------------------------------------------------------
 
+    # A bare file name lies in the results folder
     set db_file [setting SOVA_CHECK_DB]
     if {[file tail $db_file] eq $db_file} {
         set db_file [setting RESULTS_DIR]/$db_file
@@ -75,7 +56,7 @@ if {[catch {
             incr slvt
         }
 
-        # repair_timing names the buffers that it inserts for hold holdN.
+        # repair_timing names its hold buffers holdN.
         if {[regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]} {
             if {[string match BUF* $name]} {
                 incr hold_count
@@ -117,9 +98,4 @@ if {[catch {
     fail "check could not run: $message"
 }
 
-if {[llength $failures] > 0} {
-    puts "check_cells: [llength $failures] failures"
-    exit 1
-}
-puts "check_cells: pass"
-exit 0
+verdict check_cells

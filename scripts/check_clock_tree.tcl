@@ -2,22 +2,7 @@
 # check_clock_tree.tcl : insertion, skew and scheduled offsets at SS
 # ============================================================================
 
-# Run by openroad with the level's flow settings in the environment.
-# SOVA_CHECK_DB is a database under the results folder, or a path, and
-# SOVA_SPEF its parasitics once routed. SOVA_LANE_CLOCK is the lane's figures
-# file, which the lane's run writes and the top's run reads.
-
-set failures {}
-
-proc fail {message} {
-    global failures
-    lappend failures $message
-    puts "FAIL  $message"
-}
-
-proc pass {message} {
-    puts "PASS  $message"
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc judge {ok message} {
     if {$ok} {
@@ -25,13 +10,6 @@ proc judge {ok message} {
     } else {
         fail $message
     }
-}
-
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "setting $name is missing"
-    }
-    return $::env($name)
 }
 
 proc optional {name} {
@@ -112,7 +90,7 @@ proc sink_arrivals {clock skip} {
 }
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-# Specification's caps in ps
+# Insertion and skew caps in ps
 set limits {
     lclk {insertion 560 skew 100}
     cclk {insertion 350 skew  80}
@@ -129,12 +107,14 @@ if {[catch {
     if {$level ni {sova_lane sova_top}} {
         error "unknown level $level"
     }
-    # A lane run that stops leaves no figures behind for the top.
+    # The lane's run writes this figures file and the top's run reads it. A
+    # lane run that stops leaves no figures behind for the top.
     set lane_clock [optional SOVA_LANE_CLOCK]
     if {$level eq "sova_lane" && $lane_clock ne ""} {
         file delete $lane_clock
     }
 
+    # A bare file name lies in the results folder
     set db_file [setting SOVA_CHECK_DB]
     if {[file tail $db_file] eq $db_file} {
         set db_file [setting RESULTS_DIR]/$db_file
@@ -391,9 +371,4 @@ if {[catch {
     fail "check could not run: $message"
 }
 
-if {[llength $failures] > 0} {
-    puts "check_clock_tree: [llength $failures] failures"
-    exit 1
-}
-puts "check_clock_tree: pass"
-exit 0
+verdict check_clock_tree

@@ -2,26 +2,11 @@
 # check_floorplan.tcl : placed database against floorplan and scan targets
 # ============================================================================
 
-# Run by openroad with the level's flow settings in the environment
-# (make floorplan-check). Exits 1 on any miss, and on anything missing.
+source [file join [file dirname [info script]] check_common.tcl]
 
-set failures {}
-
-proc fail {message} {
-    global failures
-    lappend failures $message
-    puts "FAIL  $message"
-}
-
+# Passes print "ok", as the run records quote them
 proc pass {message} {
     puts "ok    $message"
-}
-
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "setting $name is missing"
-    }
-    return $::env($name)
 }
 
 proc um {value} {
@@ -634,9 +619,4 @@ if {[catch {
     fail "check could not run: $message"
 }
 
-if {[llength $failures] > 0} {
-    puts "check_floorplan: [llength $failures] failures"
-    exit 1
-}
-puts "check_floorplan: pass"
-exit 0
+verdict check_floorplan

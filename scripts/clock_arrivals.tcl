@@ -2,11 +2,6 @@
 # clock_arrivals.tcl : clock arrival at the registers, one corner
 # ============================================================================
 
-# Run by openroad -no_splash -exit with CLOCK_CORNER (SS, TT or FF),
-# CLOCK_DB and CLOCK_SPEF. At the top, CLOCK_LANE_VIEWS holds the lane's
-# Liberty files; CLOCK_LANE_FIGURES is written by the lane's run and read by
-# the top's, corner for corner.
-
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "setting $name is missing"
@@ -79,8 +74,8 @@ if {[catch {
 
     # The kit warns by the hundred on timing groups of output pins.
     suppress_message STA 1212
-    # The releases that the platform's configuration names; the kit holds
-    # a later SIMPLE_RVT_FF beside it.
+    # Releases as the platform's configuration names them. The kit also
+    # holds a later SIMPLE_RVT_FF, which is not read.
     set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
     foreach vt {RVT LVT SLVT} {
         dict for {family release} $releases {
@@ -98,6 +93,8 @@ if {[catch {
 
     set db_file [existing [setting CLOCK_DB]]
     set spef [existing [setting CLOCK_SPEF]]
+
+    # Written by the lane's run and read by the top's, corner for corner
     set figures_file [setting CLOCK_LANE_FIGURES]
 
     # The lane's master is in the database, its timing in the view of the

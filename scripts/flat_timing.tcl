@@ -2,28 +2,7 @@
 # flat_timing.tcl : flat top and lanes, one mode and corner
 # ============================================================================
 
-# Run by sta from the repository root. FLAT_TOP and FLAT_LANE name each
-# level's sign-off output folder (layout/final.v, parasitics/SS.spef or FF.spef), or
-# a bare netlist, which is timed with ideal clocks and no parasitics.
-
-set failures {}
-
-proc fail {message} {
-    global failures
-    lappend failures $message
-    puts "FAIL  $message"
-}
-
-proc pass {message} {
-    puts "PASS  $message"
-}
-
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "setting $name is missing"
-    }
-    return $::env($name)
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc need {file} {
     if {![file isfile $file]} {
@@ -95,6 +74,8 @@ if {[catch {
     }
     set lanes {0 1 2 3}
 
+    # A sign-off output folder of each level, or a bare netlist, which is
+    # timed with ideal clocks and no parasitics
     set sources {}
     foreach level {top lane} {
         set given [setting FLAT_[string toupper $level]]
@@ -116,9 +97,9 @@ if {[catch {
     # Libraries
     # ------------------------------------------------------------------------
 
-    # The kit's file set of the flow, every Vt; the SRAMs have one view.
-    # Its timing groups on output pins warn by the hundred, and so does
-    # every search across the asynchronous clocks' periods.
+    # The flow's file set of the kit at every Vt, and the SRAMs' one view.
+    # The kit's timing groups on output pins warn by the hundred, and so
+    # does every search across the asynchronous clocks' periods.
     suppress_msg 1212 1010
     set lib_dir [setting FLOW_HOME]/platforms/asap7/lib/NLDM
     set process [dict get {slow SS fast FF} $corner]
@@ -278,9 +259,4 @@ if {[catch {
     fail "flat timing could not run: $message"
 }
 
-if {[llength $failures] > 0} {
-    puts "flat_timing: [llength $failures] failures"
-    exit 1
-}
-puts "flat_timing: pass"
-exit 0
+verdict flat_timing

@@ -2,8 +2,6 @@
 # layout_picture.py : layout picture of a level's units, by KLayout
 # ============================================================================
 
-# Run as: klayout -zz -r scripts/layout_picture.py with UNITS, the file of
-# scripts/layout_units.tcl, and OUT, WIDTH and HEIGHT in the environment.
 import math
 import os
 import sys
@@ -16,7 +14,7 @@ def fail(message):
     sys.exit(1)
 
 
-# Units file
+# Units file of layout_units.tcl
 path = os.environ.get("UNITS", "")
 if not os.path.isfile(path):
     fail("no units file '%s'" % path)
@@ -95,7 +93,7 @@ view = pya.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
 styles = [(layers[unit], colour, colour, 0) for unit, (colour, text) in units.items()]
-# Texts take text-color; a white frame hides their origin marks
+# Texts take text-color, and a white frame hides their origin marks
 styles += [(outline, 0x303030, 0x303030, 1), (legend, 0xffffff, 0xffffff, 1)]
 for layer, fill, frame, dither in styles:
     info = layout.get_info(layer)

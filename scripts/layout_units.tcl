@@ -2,9 +2,6 @@
 # layout_units.tcl : placed cells of a level, sorted into units
 # ============================================================================
 
-# Run by openroad with PICTURE_DB, the database, and PICTURE_UNITS, the text
-# file for scripts/layout_picture.py.
-
 # Unit rules per level: name, colour, legend and instance name patterns.
 # The first rule that matches wins, so the clock tree comes first to take
 # the clock gates' clones inside the units. Unmatched cells are "other".
@@ -57,6 +54,8 @@ if {![info exists rules($level)]} {
     puts stderr "layout_units: no unit rules for level $level"
     exit 1
 }
+
+# Text file for layout_picture.py
 set units [open $::env(PICTURE_UNITS) w]
 
 # Outlines and units

@@ -15,7 +15,7 @@ BEGIN = ".. skew-table begin"
 END = ".. skew-table end"
 SCHEDULE_HEADER = ["level", "group", "clock", "pins", "planned_ps", "path"]
 
-# Specification's limits in ps
+# Offset limits in ps
 OFFSET_RANGE = 120.0
 TOLERANCE = 20.0
 

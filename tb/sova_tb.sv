@@ -115,7 +115,7 @@ module sova_tb;
     hrst_n = 1'b1;
   endtask
 
-  // Assertion at once, for the sweeps; release still on the domain's own
+  // Assertion at once, for the sweeps, and release still on the domain's own
   // falling edge. Domain 0 to 3 are the lanes, 4 the core and 5 the host.
   task automatic reset_now(int domain, realtime length);
     realtime start;
@@ -171,7 +171,7 @@ module sova_tb;
   endtask
 
   // The AHB master shares hrst_n, so it starts once the slave's reset has
-  // ended (spec 7.3) and every domain shows out of reset.
+  // ended and every domain shows out of reset.
   task automatic host_ready();
     logic [31:0] status;
     int          polls;

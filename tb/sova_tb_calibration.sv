@@ -128,7 +128,7 @@ module sova_tb_calibration;
   endfunction
 
   // Reads every entry the bench expects to be counted, and one empty bin of
-  // each level and bank; with every_entry set, all 64 entries of both banks.
+  // each level and bank, or with every_entry set all 64 entries of both banks.
   task automatic read_half(int lane, int half, bit every_entry);
     logic [31:0] data;
     bit          sampled [2][4];
@@ -186,8 +186,9 @@ module sova_tb_calibration;
              lane, half, entries, misses, error_free);
   endtask
 
-  // Words from the end of hunt window x on are counted; the total read tells
-  // x. Entries are read for the words from the first on, which covers every x.
+  // Words from the end of hunt window x on are counted, and the total read
+  // tells x. Entries are read for the words from the first on, which covers
+  // every x.
   task automatic check_counts(int lane, int half, int first_word, int last_word);
     count_t total;
     int     counted;

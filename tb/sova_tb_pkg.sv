@@ -3,9 +3,9 @@
 // Testbench constants, shared state and reference functions
 // ----------------------------------------------------------------------------
 
-// Loops in the bench carry unroll_disable: Verilator otherwise unrolls them
-// and inlines the result at every call site, and the generated C++ grows past
-// what the compiler handles in reasonable time.
+// Loops in the bench carry unroll_disable, because Verilator otherwise
+// unrolls them and inlines the result at every call site, and the generated
+// C++ grows past what the compiler handles in reasonable time.
 
 package sova_tb_pkg;
 

@@ -321,9 +321,9 @@ module sova_tb_resets;
   endfunction
 
   // Called as the pin is released. The domain's reset ends on the third
-  // rising edge of its clock after that (spec 7.3), and the write's address
-  // phase is timed for the first hclk rising edge after it, so it must be
-  // driven on the falling edge before, which can come before the reset ends.
+  // rising edge of its clock after that, and the write's address phase is
+  // timed for the first hclk rising edge after it, so it must be driven on
+  // the falling edge before, which can come before the reset ends.
   task automatic first_write(int domain, logic [31:0] address, logic [31:0] value,
                              output bit resp);
     realtime     predicted;
@@ -345,8 +345,8 @@ module sova_tb_resets;
                 && u_ahb.last_address_time <= domain_end[domain] + HOST_PERIOD + 0.005);
   endtask
 
-  // HOST_STATUS shows a release three hclk cycles late (spec 7.3), so an
-  // access in them may still end in ERROR, and one after them must not.
+  // HOST_STATUS shows a release three hclk cycles late, so an access in
+  // them may still end in ERROR, and one after them must not.
   task automatic settled_access(input logic [31:0] address, input bit write,
                                 input logic [31:0] data, output logic [31:0] rdata);
     bit resp;
@@ -501,7 +501,7 @@ module sova_tb_resets;
     // a counter that holds counts before the reset
     find_busy_entry(busy_entry, "the core reset");
 
-    // words stop; the lanes keep tapping, so taps are in flight
+    // words stop while the lanes keep tapping, so taps are in flight
     u_fec.limit = word_total;
     access_cut(counter_addr(0, busy_entry, 1'b0), 1'b0, 0, CORE, 2.0, resp, data, done,
                asserted);
@@ -686,7 +686,7 @@ module sova_tb_resets;
     end
   endtask
 
-  // A counter read cut by a core reset; the next reads get their own data.
+  // A counter read cut by a core reset, and the next reads with their own data
   task automatic sweep_read(realtime step, int steps);
     logic [31:0] data;
     bit          resp;
@@ -752,9 +752,8 @@ module sova_tb_resets;
 
   // The FEC model still returns words for the lane's taps from before its
   // reset, and each of them moves the lock's read index one tap ahead of the
-  // restarted tap stream. A failed hunt window takes it back by one tap
-  // (spec 4.4), so the lock must hold again within a window per stale word
-  // and a few more.
+  // restarted tap stream. A failed hunt window takes it back by one tap, so
+  // the lock must hold again within a window per stale word and a few more.
   task automatic relock(int lane);
     int stale;
     int allowed;
@@ -864,7 +863,7 @@ module sova_tb_resets;
     u_fec.wait_words(word_total + 200);
     find_busy_entry(busy_entry, "every reset");
 
-    // words stop; hrst_n is released last, so the first write is timed on it
+    // words stop, and hrst_n is released last to time the first write
     u_fec.limit = word_total;
     access_cut(lane_reg(2, ACTIVE + 3), 1'b0, 0, ALL, 3.0, resp, data, done, asserted);
     first_write(HOST, EPOCH_WORDS, 32'h0000_2800, resp);

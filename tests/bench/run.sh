@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run.sh
-# Builds the top-level testbench with Verilator and runs every run
+# Builds and runs the top-level testbench under Verilator
 # ============================================================================
 #
 # Usage: run.sh [random]
@@ -50,8 +50,8 @@ bench=(tb/sova_tb_pkg.sv tb/sova_tb_ahb.sv tb/sova_tb_lane.sv tb/sova_tb_fec.sv
        tb/sova_tb_resets.sv tb/sova_tb.sv tb/models/fakeram_256x64.v
        tb/models/fakeregfile_128x64.v)
 
-# Sign-off models kit cells from Liberty; the one cell in the RTL is the
-# clock gate, so a latch-based model of it stands in here.
+# The clock gate is the one kit cell in the RTL, and a latch model of it
+# stands in for its Liberty view here.
 cat > "$build/cells/ICGx1_ASAP7_75t_R.v" <<'CELL'
 module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enable_latch;
@@ -135,7 +135,7 @@ for index in "${!labels[@]}"; do
 done
 wait
 
-# A run passes on its BENCH PASS line alone; a random run must also show
+# A run passes on its BENCH PASS line, and a random run must also show
 # that its flops started random.
 passed=0
 failed=0

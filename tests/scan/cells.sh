@@ -26,8 +26,8 @@ done
 # combinational cells and flops from their Liberty functions
 yosys -q -l "$out/cells_yosys.log" -p "$script write_verilog -noattr $out/cells_liberty.v"
 
-# Yosys skips the clock gates, whose Liberty view is a statetable: latch IQ
-# is open while CLK is low and holds ENA | SE, and GCLK = CLK & IQ.
+# Yosys skips the clock gates, whose Liberty view is a statetable, so each
+# gets a latch model here.
 gates=$(grep -ho 'cell (ICG[A-Za-z0-9_]*)' "$out"/lib/SEQ_*.lib | sed 's/cell (\(.*\))/\1/' | sort -u)
 {
   cat "$out/cells_liberty.v"

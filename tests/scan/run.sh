@@ -4,11 +4,6 @@
 # ============================================================================
 #
 # Usage: run.sh [design|cases]
-#   design  lane and top netlists from build/flow (default)
-#   cases   the small netlists in tests/cases, and the faulty ones must fail
-# SCAN_SIM=icarus|verilator sets the simulator, by default Icarus for the
-# lane and Verilator for the top. SCAN_LEVELS limits the levels simulated,
-# and SCAN_JOBS sets the threads of the tools (2).
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -145,7 +140,7 @@ flush() {
   fi
 
   # Verilator has no X, so every flop starts at a random value instead, and
-  # the flush runs from two different starts; a bit that still depends on
+  # the flush runs from two different starts. A bit that still depends on
   # the start then differs from the pattern in at least one of them.
   # shellcheck disable=SC2086
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" --x-initial unique \

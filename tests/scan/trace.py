@@ -280,8 +280,8 @@ def main():
     design = Design(module, interfaces)
     chains, flop_count, outside, failures = trace(design, plan, lane_chains)
 
-    # Synchronizers, whose instances are named *_sync, are the only flops
-    # the specification keeps out of the chains.
+    # Synchronizer flops (instances named *_sync) are the only flops kept out
+    # of the chains.
     excused = [name for name in outside if SYNCHRONIZER.search(name)]
     unexcused = [name for name in outside if not SYNCHRONIZER.search(name)]
 

@@ -2,9 +2,9 @@
 # bad_cells.tcl : database over both cell-share limits
 # ============================================================================
 
-# Run by openroad: CASE_IN is a placed database, CASE_OUT the copy written.
-# Two cells in five become their SLVT twin, and unconnected buffers named as
-# hold repair names them add a tenth of the logic area.
+# Two cells in five become their SLVT twins, and unconnected buffers named
+# holdN, as repair_timing names its hold buffers, add a tenth of the logic
+# area.
 
 read_db $::env(CASE_IN)
 set db [ord::get_db]
