@@ -341,17 +341,17 @@ that other steps also use; they are FLW-0943 and FLW-0945 since. The
 project's checks on each tree (placement parasitics, SS; the lane's figures
 are its tree-stage ones, insertion 430.9 ps):
 
-=============================  ==========  ==========  ==========  ==========  ==========
-figure                         cts-6       cts-7       cts-8       cts-9       cts-10
-=============================  ==========  ==========  ==========  ==========  ==========
-lclk0 insertion / skew (ps)    551.6/138.2 526.1/102.0 526.1/102.0 576.9/80.8  526.1/89.8
-lclk1 insertion / skew (ps)    511.4/114.4 511.4/112.1 511.4/112.1 536.7/80.8  536.7/80.8
-lclk2 insertion / skew (ps)    512.3/114.4 512.3/111.3 512.3/111.3 537.7/80.8  537.7/80.8
-lclk3 insertion / skew (ps)    511.7/92.7  511.7/105.7 511.7/97.7  562.3/80.8  537.0/80.8
-cclk insertion / skew (ps)     440.1/127.0 421.8/112.0 421.8/97.0  421.8/97.0  396.0/91.7
-hist_read offset, plan -30     -21.6       -16.4       -16.4       -16.4       -19.3
-hold buffers after the tree    9.57%       9.47%       --          9.44%       8.64%
-=============================  ==========  ==========  ==========  ==========  ==========
+=============================  ===========  ===========  ===========  ===========  ===========
+figure                         cts-6        cts-7        cts-8        cts-9        cts-10
+=============================  ===========  ===========  ===========  ===========  ===========
+lclk0 insertion / skew (ps)    551.6/138.2  526.1/102.0  526.1/102.0  576.9/80.8   526.1/89.8
+lclk1 insertion / skew (ps)    511.4/114.4  511.4/112.1  511.4/112.1  536.7/80.8   536.7/80.8
+lclk2 insertion / skew (ps)    512.3/114.4  512.3/111.3  512.3/111.3  537.7/80.8   537.7/80.8
+lclk3 insertion / skew (ps)    511.7/92.7   511.7/105.7  511.7/97.7   562.3/80.8   537.0/80.8
+cclk insertion / skew (ps)     440.1/127.0  421.8/112.0  421.8/97.0   421.8/97.0   396.0/91.7
+hist_read offset, plan -30     -21.6        -16.4        -16.4        -16.4        -19.3
+hold buffers after the tree    9.57%        9.47%        --           9.44%        8.64%
+=============================  ===========  ===========  ===========  ===========  ===========
 
 With top-cts-10 every lclkN insertion and skew passes at the tree stage, the
 lane's own window (80.8 ps) now being the skew of three of them. cclk still
@@ -482,3 +482,63 @@ clock pins a gate clone only where that clone's input is early enough. That
 needs a new top and a new sign-off run, which have not been made.
 cclk stays in ``signoff/pending`` at make-signoff-2's 82.0 ps, the best
 figure so far.
+
+top-cts-12: cclk's gated subtrees lifted (third attempt)
+========================================================
+
+The trials ran on make-signoff-3's placement: the flow's tree stage was run
+on it at three threads and stopped after the offsets step, and each variant
+of ``top_tree.tcl`` was then applied to that database and measured at SS
+with placement parasitics, the way ``check_clock_tree.tcl`` counts
+(register and SRAM clock pins, arrival less planned offset, hist_read against
+the free registers' mean). Placement figures read later than routed ones:
+make-signoff-3's tree read 379.4 ps of insertion and 95.1 ps of skew here,
+and 362.4 and 101.4 ps once routed.
+
+A trace of the latest sinks on make-signoff-3's tree showed where the time
+goes at a bank:
+
+.. code-block:: text
+
+   u_core/g_bank[6].u_bank/forward_data[23]$_DFF_P_/CLK
+     clkbuf_1_0__f_..._gated_clk_clone1/Y   BUFx8   out 364.9  in 332.4  fanout 15
+     clkbuf_0_..._gated_clk_clone1/Y        BUFx8   out 332.1  in 305.5
+     u_icg_clone1/GCLK                      ICGx4   out 305.3  in 267.9
+     clkbuf_4_6_0_clock_root_cclk_net/Y     BUFx16f out 224.3  in 175.6  fanout 34, slew 90.9 ps
+
+The gate's own subtree is two buffer levels deep, and its input leaf is no
+earlier than a free register's, so every bank register sits one gate and two
+buffers below the free leaves' level. The variants below were measured.
+
+=====================================================================  =========  ======  =========
+variant                                                                insertion  skew    hist_read
+=====================================================================  =========  ======  =========
+make-signoff-3's tree (ICGx4 clones on the SRAM pins)                  379.4      95.1    -15.9
+gates one level up a round, then all leaves balanced again             372.0      59.6    -2.7
+as above, the group's pins held out of the balancing                   373.3      118.8   -51.3
+gates lifted, put back where a level overshoots                        366.2      77.4    -20.4
+head buffer of each gated subtree removed                              359.2      108.1   -18.2
+SRAM clones on two trunks of their own from cclk's first branch        367.7      66.4    -26.4
+SLVT clones, gates lifted, a BUFx4 pad where a level overshoots        352.9      60.6    -20.2
+as committed: the best of where it was, lifted and padded; late        355.9      63.4    -23.1
+balance buffers taken out (8 rounds)
+=====================================================================  =========  ======  =========
+
+Balancing all leaves again after the lift pulls the hist_read group back to
+the mean, and holding the group out of it leaves the group too early, so the
+balancing stays where it is and only the lift follows it. Removing the
+subtrees' head buffers moved 154 subtrees, most of them outside the banks,
+and lowered the mean without touching the banks. The trunks loaded cclk's
+first branching net with two more buffers and raised every arrival by 6 to
+8 ps. An SLVT ICGx4 on a bank's SRAM clock pin is about 10 ps faster into
+the pin's 25 fF than the LVT one. The lift is sensitive to its margin: at
+25 ps the same flow read 365.3 and 72.8 ps, and at 15 ps with a 20 ps floor
+403.0 and 109.1 ps, where pads left gates late; the committed form therefore
+keeps, for each padded gate, the state whose sinks lie least outside the
+window, pads a gate once at most, and lets a padded gate that comes out late
+again lift past its pad.
+
+The committed form (``flow/scripts/top_tree.tcl``, with
+``SOVA_SRAM_GATE_CELL``, ``SOVA_LIFT_CLOCKS``, ``SOVA_LIFT_MARGIN`` = 20 and
+``SOVA_LIFT_FLOOR`` = 30 ps in the top's configuration) runs up to ten
+rounds. Its routed result is make-signoff-4's.
