@@ -118,8 +118,14 @@ the lane through global placement and judges it (`flow-ci`), checks the
 floorplan and scan chains, runs the scan flush on the committed cases (with
 faulty chains and `scan_en` protocol breaches that must fail), and runs
 `signoff run --early` on the placed lane
-and the synthesized top. CI's run (`.ci/run`, empty HOME) on a clean checkout
-of commit 87cf7fc passed in 31 minutes on this machine.
+and the synthesized top.
+
+The parts run in three streams side by side (the RTL checks, the harnesses
+and benches, the lane's flow), each writing its log, exit code and time to
+`build/ci`, and the target fails unless every part passed
+(`runs/ci.rst`). `make bench` runs the top-level testbench, each reset alone
+and all together in traffic among its runs, and `make reset-test` repeats
+the reset runs from random flop and SRAM contents under six seeds.
 
 `make signoff` builds both levels to GDS, runs `signoff` on each in both
 modes at every corner, and then the project's own checks (`own-checks-lane`
