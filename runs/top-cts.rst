@@ -542,3 +542,28 @@ The committed form (``flow/scripts/top_tree.tcl``, with
 ``SOVA_SRAM_GATE_CELL``, ``SOVA_LIFT_CLOCKS``, ``SOVA_LIFT_MARGIN`` = 20 and
 ``SOVA_LIFT_FLOOR`` = 30 ps in the top's configuration) runs up to ten
 rounds. Its routed result is make-signoff-4's.
+
+On make-signoff-4's top the tree read 402.9 ps of insertion and 89.0 ps of
+skew at global route (``check_clock_tree.tcl`` on ``5_1_grt.odb``, hist_read
+-24.9 ps), against make-signoff-3's 406.5 and 101.0 ps there. Once routed,
+on the flow's own extraction before the ECO, it read 359.0 and 84.5 ps
+(hist_read -23.8 ps). A probe of the same database lists the ends:
+
+.. code-block:: text
+
+   274.5  u_core/g_lane[1].u_lock/fetch_pending$_SDFF_PP0_/CLK   (and word_bits[2], one balanced leaf)
+   284.7  u_core/word_bits[4]$_DFF_P_/CLK                       (then 175 sinks up to 290)
+   358.5 to 359.0  u_host_bridge/result_rdata[*]$_DFFE_PP_/CLK  (a gated subtree of the host bridge)
+   358.7  u_core/g_bank[7].u_bank/forward_data[22]$_DFF_P_/CLK
+
+The banks' gated subtrees no longer stand alone at the late end: the host
+bridge's result registers, behind a gate that was not among the latest at
+the tree stage (all below 355.9 ps there, against a mean of 333.8 ps), came
+out as late. The early end is
+the same pair of registers on one balanced leaf as in make-signoff-2 and
+make-signoff-3 (271.8 and 271.0 ps there), 10 ps before the next register;
+without it the skew would read 74.3 ps. Both ends move between the tree
+stage and the routed top by more than the margins that the tree step works
+to, so a tree step on placement estimates alone does not hold cclk within
+its limits; the next step is a clock ECO on the routed top's extraction
+(a delay on that early leaf, and the late gates lifted there).
