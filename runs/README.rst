@@ -56,6 +56,9 @@ top-eco-4           top     ECO routing   +22.0 (1)  n/m       -10.5 (1)  n/a   
 top-eco-5           top     ECO           +10.8 (3)  0         +9.2 (3)   n/a        0       5,108.6 + macros
 make-signoff-3      lane    sign-off      +23.1      0         +1.1       0          0       13,150.4
 make-signoff-3      top     sign-off      +10.8      0         +9.2       0          0       5,108.6 + macros
+top-eco-6           top     ECO           +11.5 (4)  0         +6.3 (4)   n/a        0       5,101.7 + macros
+make-signoff-4      lane    sign-off      +23.1      0         +1.1       0          0       13,150.4
+make-signoff-4      top     sign-off      +11.5      0         +6.3       0          0       5,101.7 + macros
 ==================  ======  ============  =========  ========  =========  =========  ======  ======================
 
 (1) Before the ECO's repairs, on its own extraction (top-eco-1 of
@@ -67,6 +70,8 @@ stopped in its third.
 corners. The other checks were not run on this layout.
 (3) After the ECO, on its own extraction of the rerouted top with the flow's
 SDC (top-eco-5 of make-signoff-3). Before its repairs, +7.1 and +7.7 ps.
+(4) The same for top-eco-6 of make-signoff-4. Before its repairs, +7.0 and
++8.4 ps, with two slew violations.
 
 The records of the runs that decided something follow.
 
@@ -103,6 +108,7 @@ The records of the runs that decided something follow.
 * hold-buffers: where the top's hold buffers sit, by path class.
 * top-eco also holds the cause of top-eco-1's growth and top-eco-2.
 * lane-route also holds the lane's routing time in make-signoff-2.
+* ci: CI in three streams, and its trial ci-parallel-1.
 * views: the hand-off views of make-signoff-3 (views-1), the top's
   Liberty without driving cell, and their read-back with its runs on bad
   input.

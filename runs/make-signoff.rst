@@ -590,3 +590,135 @@ routed lane's views puts the top's placement after the lane's routing, the
 ECO adds 45 minutes, and the top's DRC, which is sign-off's own, took 103
 minutes. No job of the run itself was killed for memory. The OOM kill came
 from a partial CI run started beside it.
+
+make-signoff-4
+==============
+
+Commit d3b22e0, the third ``cclk`` tree (run record top-cts, top-cts-12).
+``make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record`` ran in a worktree
+of that commit, with ``build/`` a copy of make-signoff-3's lane folder (the
+lane's inputs are unchanged since make-signoff-2, and its digest kept it)
+and no top folder. The run is therefore not from an empty folder. A first
+start with ``SIGNOFF_RECORD="--record --release"`` stopped at once, since
+signoff refuses to write the record in a release run:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+It was stopped after three minutes and started again with ``--record``
+alone, and the release bars were run afterwards by ``make release``.
+
+How it ran
+----------
+
+The table below gives each step's span, from the log and status files.
+
+=======================================  ==============  ======================
+step                                     time            result
+=======================================  ==============  ======================
+lane views and clock figures (kept)      12:06 to 12:09  kept lane
+lane sign-off, ``-j 6``                  12:09 to 12:44  SIGNOFF PASS, 27
+top synthesis to global route, beside    12:09 to 12:38  3 threads
+it
+lane own checks, beside the top's route  12:44 to 13:07  pass
+top detailed route (12 threads)          12:44 to 13:20  35.8 min, 0 violations
+top finish                               13:20 to 13:29  8.3 min
+top ECO, extraction to GDS               13:29 to 14:13  8 cells, route 0
+top sign-off, ``-j 6``                   14:14 to 15:22  SIGNOFF PASS, 29
+top own checks                           15:22 to 16:06  all but cclk pass
+hand-off views and read-back, after      16:11 to 16:20  92 items pass
+the run (see below)
+=======================================  ==============  ======================
+
+The run's commit predates the views step of ``make signoff``, so its
+verdict has four parts. ``make views views-check`` ran on its build
+afterwards, in a worktree of commit 9811a87, and every view of both levels
+read back (``views_check: 92 pass, 0 fail``; the top's SDC view gives
+sign-off's worst setup of +11.5 ps at SS and hold of +6.3 ps at FF).
+
+.. code-block:: text
+
+   FAIL  cclk insertion 361.6 ps, limit 350 ps (3836 sinks)
+   FAIL  cclk skew 87.1 ps with offsets excluded, limit 80 ps
+   PASS  cclk group hist_read offset -24.3 ps, planned -30.0 ps, within 20 ps (72 sinks)
+   PASS  SLVT share 16.63% (6353 of 38207 cells), limit 32%
+   PASS  hold-buffer share 7.23% (5059 buffers, 368.8 of 5101.7 um2), under 8%
+   flat_timing: pass                     (func and shift, SS and FF)
+   PASS rtl (38 s), PASS netlist (567 s)  (four-state reset)
+   RESULT chains 21, failing 0, edges 8284
+   PASS sova_top flush
+   signoff: sova_lane exit 0
+   signoff: sova_top exit 0
+   signoff: own-checks-lane exit 0
+   signoff: own-checks-top exit 2
+
+The ECO (top-eco-6) read setup +7.0 ps, hold +8.4 ps and two slew
+violations on the routed top, resized six cells and added two buffers,
+routed every signal net again from its guides to 0 violations, and left
+setup +11.5 ps and hold +6.3 ps on its own extraction.
+
+The top's sign-off run at ``-j 6`` took 68 minutes, its DRC 4,061 s,
+against 105 and 103 minutes at ``-j 4`` in make-signoff-3. The kernel's OOM
+killer ended the two Yosys processes of the top's mutant proofs (27.1 and
+27.9 GB resident) in the run's first twenty minutes, as in the earlier
+runs, and ``mutants`` passed without them. Available memory touched 0 GB
+for a minute at 14:22, and nothing else was ended. The top's release run
+lost its two proofs (15.5 and 26.4 GB) the same way.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 185 s
+   PASS  clocks       40 of 40 items passed, 884 s
+   PASS  power        8 of 8 items passed, 1030 s
+   PASS  gatesim      22 of 22 items passed, 1574 s
+   PASS  ir           2 of 2 items passed, 1696 s
+   PASS  equiv        6 of 6 items passed, 2085 s
+   PASS  mutants      2 of 2 items passed, 2169 s
+   PASS  drc          3 of 3 items passed, 4061 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sova_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The table below sets the top's figures against make-signoff-3.
+
+=========================  ==================  ==================
+figure (sova_top)          make-signoff-3      make-signoff-4
+=========================  ==================  ==================
+setup, SS                  +10.8 ps            +11.5 ps
+hold, FF                   +9.2 ps             +6.3 ps
+clock slew, TT             30.7 ps             29.9 ps
+IR drop                    1.29%               1.29%
+power (lanes included)     237.26 mW           237.31 mW
+cell area                  5,108.6 um2         5,101.7 um2
+wire length                459,526 um          459,278 um
+cclk insertion / skew      362.4 / 101.4 ps    361.6 / 87.1 ps
+hold-buffer share          7.36%               7.23%
+=========================  ==================  ==================
+
+Release bars
+------------
+
+``make release`` (``signoff run --release``, ``-j 6``) ran on this build in
+worktrees of later commits whose design, flow and constraint files equal
+d3b22e0's: the lane's at commit 5a70c74 from 14:51 to 15:27, beside the
+top's sign-off run, and the top's at commit 9811a87, which holds this
+run's record, from 15:28 beside the top's own checks.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sova_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 3490 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sova_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Stage times
+-----------
+
+A pass from an empty folder in this order would take the lane's own stages
+from make-signoff-2 (synthesis to routed views about 2 h 6 min, of which
+detailed route 95 min on 12 threads) and this run's other stages: lane
+sign-off 35 min (the top's placement to global route, 29 min, beside it),
+top route and finish 44 min, ECO 44 min, top sign-off 68 min, own checks
+44 min and views 9 min, about 6 h in all, against the goal of
+4.5 h. Sign-off at ``-j 6`` saved 37 minutes on the top's DRC.

@@ -290,3 +290,28 @@ ten near it. The eight clock-gate clones that drive the banks' SRAM clock
 pins read over the ECO's 60 ps clock-slew threshold at SS, which it cannot
 size up since it sizes buffers only. Sign-off judges clock slew at TT. The
 route from the guides converged in 32.6 minutes with a peak of 23.2 GB.
+
+top-eco-6 (make-signoff-4)
+--------------------------
+
+The same stage on make-signoff-4's top, whose ``cclk`` tree changed (run
+record top-cts, top-cts-12):
+
+.. code-block:: text
+
+   top_eco: before setup 7.0 ps, hold 8.4 ps, 2 slew violations
+   [INFO RSZ-0034] Found 12 slew violations.
+   [INFO RSZ-0039] Resized 6 instances.
+   [INFO RSZ-0038] Inserted 2 buffers in 6 nets.
+   [INFO RSZ-0033] No hold violations found.
+   top_eco: 8 cells moved or new, 39127 nets to route again
+   [INFO DRT-0199]   Number of violations = 11929.
+   [INFO DRT-0199]   Number of violations = 1298.
+   [INFO DRT-0199]   Number of violations = 731.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   top_eco: after  setup 11.5 ps, hold 6.3 ps, 0 slew violations
+
+The repair needed no hold buffer, and the route from the guides converged in
+36 minutes on 12 threads. Sign-off then read +11.5 ps of setup and +6.3 ps
+of hold on its own extraction (run record make-signoff, make-signoff-4).

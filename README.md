@@ -13,76 +13,101 @@ bin in twelve SRAM macros, and fitted into new maps each epoch. The lane
 partition `sova_lane` is hardened once and placed four times under the top
 `sova_top`.
 
-![The routed top of make-signoff-3 by unit: four lanes along the south edge, the cclk core with its twelve SRAM macros in the north-east](runs/img/top_ms3.png)
+![The routed top of make-signoff-4 by unit: four lanes along the south edge, the cclk core with its twelve SRAM macros in the north-east](runs/img/top_ms4.png)
 
-**Status: both levels give SIGNOFF PASS; one own check misses.** Both
-levels are routed to GDS at full size, with scan chains stitched by domain
-and the skew schedule applied. In the third `make signoff` (make-signoff-3,
-commit 88888e9) the lane gives SIGNOFF PASS with 27 checks and the top with
-29, among them setup (+10.8 ps) and hold (+9.2 ps) at every corner in both
-modes, data and clock slew, IR drop, DRC, LVS, the gate-level benches,
-equivalence and `levels`. Of the project's own checks every one passes but
-the `cclk` tree (skew 101.4 ps against 80, insertion 362.4 ps against 350),
-which stays open in `signoff/pending`. The run kept the lane of
-make-signoff-2 by its digest, so it did not start from an empty folder. The
-RTL is frozen at commit c9c5a29.
+**Release 1.0 rests on make-signoff-4. Both levels give SIGNOFF PASS, also
+under the release bars; one own check misses, so the block is not signed
+off as a whole.** Both levels are routed to GDS at full size, with scan
+chains stitched by domain and the skew schedule applied. In make-signoff-4
+(commit d3b22e0) the lane gives SIGNOFF PASS with 27 checks and the top with
+29, among them setup and hold at every corner in both modes, data and clock
+slew, IR drop, DRC, LVS, the gate-level benches, equivalence and `levels`.
+`make release` then gave SIGNOFF PASS under the release bars on both levels
+(lane 28 checks, top 30), with the record compared. Every
+own check passes but the `cclk` tree: insertion 361.6 ps against 350 ps and
+skew 87.1 ps against 80 ps, where three attempts have not closed it
+(`signoff/pending`). The run kept the lane of make-signoff-2 by its digest,
+so it did not start from an empty build folder. The RTL is frozen at commit
+c9c5a29.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. It rests on
+make-signoff-4 (`make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at
+commit d3b22e0) and on `make release` at commits 5a70c74 (lane) and 9811a87 (top), whose
+design, flow and constraint files equal d3b22e0's; the commits between
+them change documents, tests, the Makefile and the run records. The
+verdicts are below.
+
+| run | sova_lane | sova_top |
+|---|---|---|
+| make-signoff-4, `signoff` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks |
+| `make release` (release bars) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks |
+| own checks | pass | every check passes but the `cclk` tree |
+| `make views` and its read-back (`views-check`) | every view read back | every view read back (92 items pass over both levels) |
+
+The block is not signed off: the `cclk` tree misses its insertion and skew
+limits (open item below). The hand-off views come from `make views` on the
+release's build and are not committed.
 
 ## Targets and measured results
 
 The table gives the specification's targets against what has been measured,
 with the run that measured it (records in `runs/`). Routed figures come from
-`signoff` runs and the project's own checks on their parasitics; tree-stage
-figures use placement parasitics. The SRAM macros have a typical view only,
-so the top's figures that rest on them (timing to and from the SRAM pins,
-the `cclk` figures that count the SRAM clock pins, the top's power and IR
-drop) are estimates.
+`signoff` runs and the project's own checks on their parasitics. The SRAM
+macros have a typical view only, so the top's figures that rest on them
+(timing to and from the SRAM pins, the `cclk` figures that count the SRAM
+clock pins, the top's power and IR drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| LLRs per lane cycle | at least 6 | 6 | lane-signoff-2, top-signoff-3 bench |
-| LLR latency | at most 190 cycles | 150 cycles (D = 8) | lane-signoff-2, top-signoff-3 bench |
-| lane cells (planned about 82,000 at D = 8) | at most 164,000 in synthesis | 81,657 synthesized, 75,800 logic cells | lane-signoff-2 |
-| top cells (planned about 30,000) | at most 60,000 in synthesis | 29,756 placed | top-place-2 |
-| lane utilization | 54% | 58.49% routed, fill left out | lane-route |
-| top utilization | 52% | 52.65% routed | top-route-3, `check_floorplan` |
-| outline | about 2.5:1 | top 698.544 x 284.58 um (198,792 um2, 2.45); lane 165.456 x 138.78 um | top-signoff-1, lane-signoff-2 |
-| lane setup / hold, all modes and corners | 0 ps or better | +23.1 / +1.1 ps | make-signoff-3 |
-| top setup / hold, all modes and corners | 0 ps or better | +10.8 / +9.2 ps (setup at an SRAM address pin, an estimate) | make-signoff-3 |
-| flat timing, both levels, per clock and mode | 0 ps or better | every clock passes in both modes at SS and FF (worst setup cclk +10.8 ps, worst hold +1.1 ps inside the lanes at FF) | make-signoff-3, `scripts/flat_timing.tcl` |
-| top gate-level benches, routed netlist | pass | 22 of 22 | make-signoff-3 |
-| lane DRC, LVS, routing, IR drop | clean, 1% drop | pass, VDD 0.29%, VSS 0.40% | make-signoff-3 |
-| top DRC, LVS, routing | clean | pass | make-signoff-3 |
-| top IR drop | 2% | VDD 1.29%, VSS 1.29%, lanes' power counted | make-signoff-3 |
-| lclk insertion, lane | within 560 ps with the top | 373.5 ps in the routed lane | make-signoff-3, `check_clock_tree` |
-| lclkN insertion, top pin to registers | at most 560 ps | 481.9 to 517.4 ps | make-signoff-3, `check_clock_tree` at SS |
-| lclk skew, offsets excluded | at most 100 ps | lane 80.8 ps; top with lane 80.8 ps for each lclkN | make-signoff-3 |
-| cclk insertion / skew | 350 / 80 ps | 362.4 / 101.4 ps (open; best so far 344.7 / 82.0 ps in make-signoff-2) | make-signoff-3 |
-| ACS offsets, -20 / +20 ps | within 20 ps | -27.6 / +25.9 ps | make-signoff-3 |
-| histogram read offset, -30 ps | within 20 ps | -17.0 ps | make-signoff-3 |
-| hold-buffer share | under 8% of cell area | lane 3.37%, top 7.36% | make-signoff-3, `check_cells` |
-| SLVT share | at most 32% | lane 16.28%, top 16.55% | make-signoff-3 |
-| mutants | 26 of 30 and 14 of 20 | lane 28/30 and 19/20, top 28/30 and 19/20 | make-signoff-3 |
-| coverage | 90% of lines and branches | lane 100% / 100%, top 98.9% / 97.9% | make-signoff-3 |
-| four-state reset simulation | no control output unknown | pass on RTL and the routed top | make-signoff-3 (`tests/reset`) |
-| scan flush | every chain, routed netlists | lane pass (4 chains, 8,150 edges); top pass with the routed lanes (21 chains, 8,284 edges); `scan_en` protocol pass at both levels | make-signoff-3 (`tests/scan`) |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | make-signoff-3 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | make-signoff-3 |
+| LLRs per lane cycle | at least 6 | 6 | make-signoff-4 bench |
+| LLR latency | at most 190 cycles | 150 cycles (D = 8) | make-signoff-4 bench |
+| lane cells (planned about 82,000 at D = 8) | at most 164,000 in synthesis | 81,657 synthesized, 75,800 logic cells | make-signoff-4 |
+| top cells (planned about 30,000) | at most 60,000 in synthesis | 29,136 synthesized, 38,207 placed | make-signoff-4 |
+| lane utilization | 54% | 58.43% routed, fill left out | make-signoff-4 |
+| top utilization | 52% | 52.64% routed | make-signoff-4, `check_floorplan` |
+| outline | about 2.5:1 | top 698.544 x 284.58 um (198,792 um2, 2.45); lane 165.456 x 138.78 um | make-signoff-4 |
+| lane setup / hold, all modes and corners | 0 ps or better | +23.1 / +1.1 ps | make-signoff-4 |
+| top setup / hold, all modes and corners | 0 ps or better | +11.5 / +6.3 ps | make-signoff-4 |
+| flat timing, both levels, per clock and mode | 0 ps or better | every clock passes in both modes at SS and FF (worst setup cclk +11.5 ps, worst hold +1.1 ps inside the lanes at FF) | make-signoff-4, `scripts/flat_timing.tcl` |
+| gate-level benches, routed netlists | pass | lane 22 of 22, top 22 of 22, from random and all-ones starts | make-signoff-4 |
+| lane DRC, LVS, routing, IR drop | clean, 1% drop | pass, VDD 0.29%, VSS 0.40% | make-signoff-4 |
+| top DRC, LVS, routing | clean | pass | make-signoff-4 |
+| top IR drop | 2% | VDD 1.29%, VSS 1.29%, lanes' power counted | make-signoff-4 |
+| lclk insertion, lane | within 560 ps with the top | 373.5 ps in the routed lane | make-signoff-4, `check_clock_tree` |
+| lclkN insertion, top pin to registers | at most 560 ps | 481.9 to 517.4 ps | make-signoff-4, `check_clock_tree` at SS |
+| lclk skew, offsets excluded | at most 100 ps | lane 80.8 ps; top with lane 80.8 ps for each lclkN | make-signoff-4 |
+| cclk insertion / skew | 350 / 80 ps | 361.6 / 87.1 ps (open; best of three attempts 344.7 / 82.0 ps in make-signoff-2) | make-signoff-4 |
+| ACS offsets, -20 / +20 ps | within 20 ps | -27.6 / +25.9 ps | make-signoff-4 |
+| histogram read offset, -30 ps | within 20 ps | -24.3 ps | make-signoff-4 |
+| hold-buffer share | under 8% of cell area | lane 3.37%, top 7.23% | make-signoff-4, `check_cells` |
+| SLVT share | at most 32% | lane 16.28%, top 16.63% | make-signoff-4 |
+| mutants | 26 of 30 and 14 of 20 | lane 28/30 and 19/20, top 28/30 and 19/20 | make-signoff-4 |
+| coverage | 90% of lines and branches | lane 100% / 100%, top 98.9% / 97.9% | make-signoff-4 |
+| four-state reset simulation | no control output unknown | pass on RTL and on the routed top with the routed lanes | make-signoff-4 (`tests/reset`) |
+| scan flush | every chain, routed netlists | lane pass (4 chains, 8,150 edges); top pass with the routed lanes (21 chains, 8,284 edges); `scan_en` protocol pass at both levels | make-signoff-4 (`tests/scan`) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 under the release bars | make-signoff-4, `make release` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 under the release bars | make-signoff-4, `make release` |
 
 ## Open items
 
-- `cclk` skew 101.4 ps and insertion 362.4 ps against 80 and 350 ps after
-  routing in make-signoff-3; make-signoff-2's tree, with a buffer on each
-  SRAM clock pin, gave 82.0 and 344.7 ps, the best so far. Both ends of the
-  spread are set by the banks' gated subtrees (their forwarding registers
-  and SRAM clock pins), which the leaf balancing cannot make earlier
+- `cclk` insertion 361.6 ps and skew 87.1 ps against 350 and 80 ps after
+  routing in make-signoff-4, the third attempt; the best of the three is
+  make-signoff-2's 344.7 and 82.0 ps. The tree step works on placement
+  estimates, and once routed both ends of the spread move by more than its
+  margins: gated subtrees at the late end, one balanced leaf at the early
+  end. The next step is a clock ECO on the routed top's extraction
   (`runs/top-cts.rst`).
+- `make signoff` did not start from an empty build folder: make-signoff-4
+  kept make-signoff-2's lane by its digest. From an empty folder its stages
+  add up to about 6 h, against a goal of 4.5 h; the lane's detailed route
+  (95 min) is the largest single stage (`runs/make-signoff.rst`).
 - The tap FIFO's `rd_data` is enabled without its read reset (review finding
   T1, no functional effect); an RTL change after freeze.
-- `make signoff` needs about 7 h 20 min of stages from synthesis to its
-  verdict, against a goal of 4.5 hours; make-signoff-3 kept the lane from
-  make-signoff-2 and did not start from an empty folder
-  (`runs/make-signoff.rst`).
-- The lane's late ACS group sits 6 ps from its plan, within its tolerance.
+- Style findings in the flow scripts, the SDC and the RTL comments wait for
+  the next change of those files, since their content is an input of the
+  signed-off build.
 
 ## Layout
 
