@@ -309,8 +309,8 @@ are in no chain.
 Pins are on three edges, as the table below gives with the clock of each
 group. The lane pins lie straight below and above the lane that they serve,
 so each lane's group repeats at the lane pitch of 176.256 um. The west edge
-has no pins. The top has no LEF, so the positions are those of its routed
-layout in make-signoff-4, in um from the die's west edge (south and north
+has no pins. The positions are those of the top's routed layout in
+make-signoff-4, which its LEF view from ``make views`` carries, in um from the die's west edge (south and north
 edges, the lane pins of lane 0, plus 176.256 N for lane N) or from its south
 edge (east edge). The die measures 698.544 x 284.580 um.
 

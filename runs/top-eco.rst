@@ -313,5 +313,5 @@ record top-cts, top-cts-12):
    top_eco: after  setup 11.5 ps, hold 6.3 ps, 0 slew violations
 
 The repair needed no hold buffer, and the route from the guides converged in
-36 minutes on 12 threads. Sign-off then read +11.5 ps of setup and +6.3 ps
+33 minutes on 12 threads. Sign-off then read +11.5 ps of setup and +6.3 ps
 of hold on its own extraction (run record make-signoff, make-signoff-4).

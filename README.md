@@ -23,8 +23,8 @@ chains stitched by domain and the skew schedule applied. In make-signoff-4
 29, among them setup and hold at every corner in both modes, data and clock
 slew, IR drop, DRC, LVS, the gate-level benches, equivalence and `levels`.
 `make release` then gave SIGNOFF PASS under the release bars on both levels
-(lane 28 checks, top 30), with the record compared. Every
-own check passes but the `cclk` tree: insertion 361.6 ps against 350 ps and
+(lane 28 checks, top 30), with the record compared. Every own check passes
+but the `cclk` tree: insertion 361.6 ps against 350 ps and
 skew 87.1 ps against 80 ps, where three attempts have not closed it
 (`signoff/pending`). The run kept the lane of make-signoff-2 by its digest,
 so it did not start from an empty build folder. The RTL is frozen at commit
@@ -34,8 +34,8 @@ c9c5a29.
 
 Release 1.0 is the commit that carries this section. It rests on
 make-signoff-4 (`make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at
-commit d3b22e0) and on `make release` at commits 5a70c74 (lane) and 9811a87 (top), whose
-design, flow and constraint files equal d3b22e0's; the commits between
+commit d3b22e0) and on `make release` at commits 5a70c74 (lane) and 9811a87
+(top), whose design, flow and constraint files equal d3b22e0's; the commits between
 them change documents, tests, the Makefile and the run records. The
 verdicts are below.
 
@@ -170,6 +170,14 @@ interrupted run left: each level's folder carries a digest of its inputs
 emptied when it changes, whatever the files' dates. It takes hours and runs
 outside CI. `SIGNOFF_RECORD=--record` writes the figures to
 `runs/signoff.csv`. The lane's slew ECO (`lane-eco`) is not part of it.
+
+`make views` writes the hand-off views of both levels from their final
+databases into `build/views` (GDS, LEF, Liberty at SS, TT and FF, the
+routed netlist with and without supply pins, sign-off's SPEF at each corner,
+and each mode's SDC), and `make views-check` reads them back; `make
+signoff` runs both at its end. `make release` runs `signoff run --release`
+on both levels on the build of `make signoff`, whose `--record` run must
+come first (`runs/make-signoff.rst`, make-signoff-4).
 
 ## RTL freeze
 
