@@ -69,3 +69,27 @@ at once, so the lane's run was moved behind the top's. ``bench`` (2 min
 38 s) and ``reset-test`` (3 min 2 s) were timed on their own on 3 cores and
 joined the tests stream afterwards, which still ends well before the flow
 stream.
+
+3 Run ci-parallel-2
+===================
+
+``.ci/run`` with an empty HOME on a fresh clone of commit b20d86d (the
+release's CI target, with ``bench`` and ``reset-test`` in the tests stream
+and ``CI_RTL_JOBS`` = 6), alone on the machine, passed all 13 parts in
+1,531 s:
+
+.. code-block:: text
+
+   ci: check-rtl-top    passed                       1117 s
+   ci: check-rtl-lane   passed                        414 s
+   ci: bench            passed                        173 s
+   ci: reset-test       passed                        210 s
+   ci: flow-ci          passed                        559 s
+   ci: early            passed                        491 s
+   ci: 13 passed, 0 failed
+
+With the whole machine free, the top's mutant proof ran to its end, and
+``mutants`` took 1,114 s against 472 s in ci-parallel-1, where the proofs
+were stopped. The RTL stream (1,531 s) therefore sets the length of CI, and
+the flow stream ended after 1,068 s. Available memory fell to 4 GB while the
+top's proof held 28 GB. CI takes about 25 minutes, against the aim of 20.

@@ -48,7 +48,8 @@ verdicts are below.
 
 The block is not signed off: the `cclk` tree misses its insertion and skew
 limits (open item below). The hand-off views come from `make views` on the
-release's build and are not committed.
+release's build and are not committed. CI of the release's content (run
+ci-parallel-2) passed in 1,531 s.
 
 ## Targets and measured results
 
@@ -148,7 +149,8 @@ and the synthesized top.
 The parts run in three streams side by side (the RTL checks, the harnesses
 and benches, the lane's flow), each writing its log, exit code and time to
 `build/ci`, and the target fails unless every part passed
-(`runs/ci.rst`). `make bench` runs the top-level testbench, each reset alone
+(`runs/ci.rst`). Run ci-parallel-2 (`.ci/run`, empty HOME, fresh clone of
+commit b20d86d) passed its 13 parts in 1,531 s, set by the top's RTL checks. `make bench` runs the top-level testbench, each reset alone
 and all together in traffic among its runs, and `make reset-test` repeats
 the reset runs from random flop and SRAM contents under six seeds.
 
