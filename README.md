@@ -32,7 +32,7 @@ c9c5a29.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. It rests on
+Release 1.0 is commit 4197c45. It rests on
 make-signoff-4 (`make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at
 commit d3b22e0) and on `make release` at commits 5a70c74 (lane) and 9811a87
 (top), whose design, flow and constraint files equal d3b22e0's; the commits between
