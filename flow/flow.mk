@@ -180,8 +180,11 @@ top-final: top-route
 
 # Hold, slew and setup ECO on the routed top (flow/scripts/top_eco.tcl) on
 # its own extraction and the routed lane's views, then the flow's final
-# report and GDS on its result, under FLOW_VARIANT=eco. Its repair runs
-# with the routing thread count.
+# report and GDS on its result, under FLOW_VARIANT=eco. Between the
+# extraction and the repair, cclk is balanced by threshold-voltage swaps on
+# that extraction (flow/scripts/clock_eco.tcl), within SOVA_CLOCK_ECO_MARGIN
+# ps of the clock check's limits. The repair runs with the routing thread
+# count.
 #
 # Only new and resized cells move, but every signal net is routed again
 # from its guides (SOVA_ECO_REROUTE=all). With the old wires kept and only
@@ -194,14 +197,18 @@ SOVA_ECO_HOLD_MARGIN       ?= 8
 SOVA_ECO_CLOCK_SLEW        ?= 60
 SOVA_ECO_ROUTE_ITERATIONS  ?= 64
 SOVA_ECO_REROUTE           ?= all
+SOVA_CLOCK_ECO_MARGIN      ?= 10
 
 top-eco: top-final
 	rm -rf $(TOP_ECO)
 	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_extract SOVA_ECO_DIR=$(TOP_ECO) SOVA_ECO_STEP=extract
+	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_clock SOVA_ECO_DIR=$(TOP_ECO) SOVA_CLOCK_ECO_MARGIN=$(SOVA_CLOCK_ECO_MARGIN)
 	$(subst NUM_CORES=$(TOP_CORES),NUM_CORES=$(TOP_ROUTE_CORES),$(TOP_FLOW)) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
-	    RUN_LOG_NAME_STEM=6_eco SOVA_ECO_DIR=$(TOP_ECO) SOVA_ECO_STEP=repair SOVA_ECO_HOLD_MARGIN=$(SOVA_ECO_HOLD_MARGIN) \
+	    RUN_LOG_NAME_STEM=6_eco SOVA_ECO_DIR=$(TOP_ECO) SOVA_ECO_DB=$(TOP_ECO)/6_clock.odb \
+	    SOVA_ECO_STEP=repair SOVA_ECO_HOLD_MARGIN=$(SOVA_ECO_HOLD_MARGIN) \
 	    SOVA_ECO_CLOCK_SLEW=$(SOVA_ECO_CLOCK_SLEW) SOVA_ECO_ROUTE_ITERATIONS=$(SOVA_ECO_ROUTE_ITERATIONS) \
 	    SOVA_ECO_REROUTE=$(SOVA_ECO_REROUTE)
 	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) FLOW_VARIANT=eco do-6_report do-gds

@@ -11,13 +11,19 @@
 # were there stay where they are, new and resized cells are legalized, and
 # only the nets whose pins changed or moved are routed again.
 #
-# Reads  $RESULTS_DIR/6_final.odb (the routed top)
+# Reads  $RESULTS_DIR/6_final.odb (the routed top) for the extraction, and
+#        $SOVA_ECO_DB (that database after the clock step, clock_eco.tcl)
+#        for the repair
 # Writes $SOVA_ECO_DIR/6_1_fill.odb and .sdc, for the flow's final report and
 #        GDS under FLOW_VARIANT=eco
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+if {$::env(SOVA_ECO_STEP) eq "extract"} {
+    read_db $::env(RESULTS_DIR)/6_final.odb
+} else {
+    read_db $::env(SOVA_ECO_DB)
+}
 source $::env(LAYER_PARASITICS_FILE)
 set_thread_count $::env(NUM_CORES)
 
@@ -126,7 +132,9 @@ global_route -start_incremental
 # the slow corner get a larger driver, one size a round. Sign-off limits
 # clock slew at the typical corner, where a bank's leaf with its SRAM's clock
 # pin read 79.4 ps for 96.0 ps here (top-signoff-3).
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Sizes are looked up without the threshold voltage, which a larger driver
+# keeps, since the clock step may have changed it.
+set clock_sizes {BUFx4 BUFx8 BUFx12 BUFx16f}
 for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
     foreach pin [sta::all_registers -clock_pins] {
@@ -138,12 +146,16 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set resized 0
     foreach driver $drivers {
-        set size [lsearch -exact $clock_sizes [[$driver getMaster] getName]]
+        set master [[$driver getMaster] getName]
+        set size -1
+        if {[regexp {^(.*)(_ASAP7_75t_(?:SL|L|R))$} $master -> base vt]} {
+            set size [lsearch -exact $clock_sizes $base]
+        }
         if {$size < 0 || $size == [llength $clock_sizes] - 1} {
-            puts "top_eco: clock driver [$driver getName] ([[$driver getMaster] getName]) has no larger size here"
+            puts "top_eco: clock driver [$driver getName] ($master) has no larger size here"
             continue
         }
-        set larger [lindex $clock_sizes [expr {$size + 1}]]
+        set larger [lindex $clock_sizes [expr {$size + 1}]]$vt
         puts "top_eco: clock driver [$driver getName] [[$driver getMaster] getName] to $larger"
         $driver swapMaster [[ord::get_db] findMaster $larger]
         incr resized
