@@ -201,12 +201,12 @@ table gives the findings.
        cycles of each lane reset. The RTL had this before the change.
      - open: enable ``rd_data`` with ``rd_rst_n`` as well, an RTL change after
        freeze
-     - ``tests/io`` bench ``tb_tap_fifo_reset``, a listed miss: it asserts
-       that ``rd_data`` holds at every core edge inside the read reset, and
-       on the frozen RTL fails 10 of its 12 rounds (377 checks); with
-       ``rd_data`` enabled by ``rd_rst_n`` as well (self-test copy
-       ``tap_read_reset_held``) it passes, and ``run.sh`` then fails until
-       the miss is taken off its list
+     - ``tests/io`` bench ``tb_tap_fifo`` with ``+read_reset_hold``, a
+       listed miss: it asserts that ``rd_data`` holds at every core edge
+       inside the read reset, and on the frozen RTL fails all 12 of its
+       rounds; with ``rd_data`` enabled by ``rd_rst_n`` as well (self-test
+       copy ``tap_read_reset_held``) it passes, and ``run.sh`` then fails
+       until the miss is taken off its list
    * - T2
      - minor
      - The specification did not state which cells are held in the core

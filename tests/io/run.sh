@@ -89,26 +89,23 @@ for bench in tb_tap_fifo tb_cfg_channel tb_top; do
   done
 done
 
-# Listed misses: benches that fail on the frozen RTL, each named by a finding
-# of the review table (doc/design_review.rst). A run that ends with failures
-# prints MISS and leaves the status alone; a pass fails, so that the list is
-# mended once the RTL is; a build or run that ends without its result line
-# fails.
-for entry in tb_tap_fifo_reset:T1; do
-  bench=${entry%%:*}
-  finding=${entry#*:}
-  step "build_$bench" verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
-    --top-module "$bench" -Mdir "$out/$bench" $common $top "$here/$bench.sv"
-  "$out/$bench/V$bench" > "$out/run_$bench.log" 2>&1 || true
-  result=$(grep -E "^RESULT $bench checks [0-9]+ failures [0-9]+$" "$out/run_$bench.log" | tail -n 1 || true)
+# Listed misses: bench runs that fail on the frozen RTL, each named by a
+# finding of the review table (doc/design_review.rst). A run that ends with
+# failures prints MISS and leaves the status alone; a pass fails, so that the
+# list is mended once the RTL is; a run without its result line fails.
+for entry in tb_tap_fifo:read_reset_hold:T1; do
+  IFS=: read -r bench test finding <<< "$entry"
+  log="$out/run_${bench}_$test.log"
+  "$out/$bench/V$bench" "+$test" > "$log" 2>&1 || true
+  result=$(grep -E "^RESULT $bench $test checks [0-9]+ failures [0-9]+$" "$log" | tail -n 1 || true)
   if [ -z "$result" ]; then
-    echo "FAIL run_$bench ended without its result line (see $out/run_$bench.log)"
+    echo "FAIL run_${bench}_$test ended without its result line (see $log)"
     status=1
   elif [ "${result##* }" = 0 ]; then
-    echo "FAIL run_$bench passes, but finding $finding lists it as a miss"
+    echo "FAIL run_${bench}_$test passes, but finding $finding lists it as a miss"
     status=1
   else
-    echo "MISS run_$bench, finding $finding: ${result#RESULT }"
+    echo "MISS run_${bench}_$test, finding $finding: ${result#RESULT }"
   fi
 done
 

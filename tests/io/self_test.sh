@@ -22,7 +22,7 @@ mutants=(
   "bridge_stale_ack#top/sova_host_bridge.sv#run_tb_top#end else if (finish && !abandoned && req_sync) begin#end else if (finish && req_sync) begin"
   "tap_reset_early#top/sova_lane_if.sv#run_tb_top_meta#assign tap_wr_rst_n = lane_rst_delay[5] && lane_core_rst_n;#assign tap_wr_rst_n = lane_rst_n && lane_core_rst_n;"
   "lint_unused#top/sova_top.sv#lint_top#  logic               irq_q;#  logic               irq_q;\n  logic               spare;"
-  "tap_read_reset_held#top/sova_tap_fifo.sv#run_tb_tap_fifo_reset#    if (!empty) begin\n      rd_data#    if (!empty && rd_rst_n) begin\n      rd_data"
+  "tap_read_reset_held#top/sova_tap_fifo.sv#run_tb_tap_fifo_read_reset_hold#    if (!empty) begin\n      rd_data#    if (!empty && rd_rst_n) begin\n      rd_data"
   "synth_missing#top/sova_cfg_arbiter.sv#synth#module sova_cfg_arbiter (#module sova_cfg_arbiter_renamed ("
 )
 

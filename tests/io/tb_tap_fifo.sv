@@ -111,16 +111,78 @@ module tb_tap_fifo;
     running = 1'b1;
   endtask
 
+  // Read data held inside the read reset (review T1): the read side enters
+  // reset while the write side goes on writing for six lane cycles, the
+  // order that the lane interface gives a lane reset.
+  bit watching = 1'b0;
+  int changes  = 0;
+  always @(posedge rd_clk) begin
+    logic [15:0] held;
+    if (watching && !rd_rst_n) begin
+      held = rd_data;
+      #1;
+      if (rd_data !== held) begin
+        changes++;
+      end
+    end
+  end
+
+  task automatic read_reset_hold(input int setup, input int round);
+    int start = changes;
+    running = 1'b0;
+    wr_rst_n = 1'b0;
+    rd_rst_n = 1'b0;
+    repeat (10) @(posedge rd_clk);
+    repeat (10) @(posedge wr_clk);
+    wr_rst_n = 1'b1;
+    rd_rst_n = 1'b1;
+    repeat (4) @(posedge rd_clk);
+    write_percent = 100;
+    running = 1'b1;
+    repeat (50 + $urandom_range(50)) @(posedge wr_clk);
+    @(posedge rd_clk);
+    #30;
+    rd_rst_n = 1'b0;
+    watching = 1'b1;
+    repeat (6) @(posedge wr_clk);
+    #30;
+    wr_rst_n = 1'b0;
+    running  = 1'b0;
+    repeat (20) @(posedge rd_clk);
+    watching = 1'b0;
+    expected.delete();
+    check(changes == start, $sformatf("setup %0d round %0d: rd_data changed at %0d core edges inside the read reset",
+                                       setup, round, changes - start));
+  endtask
+
   task automatic drain();
     running = 1'b0;
     repeat (40) @(posedge rd_clk);
     repeat (40) @(posedge wr_clk);
   endtask
 
+  task automatic finish_run(input string label);
+    $display("RESULT %s checks %0d failures %0d", label, checks, failures);
+    if (failures != 0) begin
+      $fatal(1, "%s failed", label);
+    end
+    $finish;
+  endtask
+
   int wr_halves [5] = '{444, 444, 500, 1700, 310};
   int rd_halves [5] = '{500, 240, 444, 500, 1900};
 
   initial begin
+    if ($test$plusargs("read_reset_hold")) begin
+      for (int setup = 0; setup < 3; setup++) begin
+        wr_half = wr_halves[setup];
+        rd_half = rd_halves[setup];
+        for (int round = 0; round < 4; round++) begin
+          read_reset_hold(setup, round);
+        end
+      end
+      finish_run("tb_tap_fifo read_reset_hold");
+    end
     for (int setup = 0; setup < 5; setup++) begin
       wr_half = wr_halves[setup];
       rd_half = rd_halves[setup];
@@ -144,11 +206,7 @@ module tb_tap_fifo;
     end
     check(mismatch == 0, $sformatf("data in write order (%0d mismatches)", mismatch));
     check(stray == 0, $sformatf("no reads outside a written word (%0d)", stray));
-    $display("RESULT tb_tap_fifo checks %0d failures %0d", checks, failures);
-    if (failures != 0) begin
-      $fatal(1, "tb_tap_fifo failed");
-    end
-    $finish;
+    finish_run("tb_tap_fifo");
   end
 
 endmodule
