@@ -15,16 +15,16 @@ sova_lane,timed_endpoints,66266
 sova_lane,wire_length_um,425725
 sova_top,bench_llr_latency_cycles,150
 sova_top,bench_llr_per_cycle,6
-sova_top,cell_area_um2,5101.7
+sova_top,cell_area_um2,5101.78
 sova_top,core_area_um2,194563
 sova_top,die_area_um2,198792
 sova_top,excepted_endpoints,2008
 sova_top,exceptions,5
-sova_top,hold_slack_ns,0.006306
+sova_top,hold_slack_ns,0.008135
 sova_top,max_delays_ns,11.8886
 sova_top,period_ns,0.8886
-sova_top,power_mw,237.307
-sova_top,setup_slack_ns,0.011535
+sova_top,power_mw,237.35
+sova_top,setup_slack_ns,0.011621
 sova_top,synth_cells,29136
 sova_top,timed_endpoints,23558
-sova_top,wire_length_um,459278
+sova_top,wire_length_um,459314
