@@ -567,3 +567,76 @@ stage and the routed top by more than the margins that the tree step works
 to, so a tree step on placement estimates alone does not hold cclk within
 its limits; the next step is a clock ECO on the routed top's extraction
 (a delay on that early leaf, and the late gates lifted there).
+
+top-cts-13: clock ECO on the routed extraction (fourth attempt)
+===============================================================
+
+The tree step works on placement estimates, so this attempt acts on the
+routed top instead. A trace of make-signoff-4's routed top with sign-off's
+SS extraction shows where the late end spends its time:
+
+.. code-block:: text
+
+   u_host_bridge/result_rdata[29]$_DFFE_PP_/CLK                       361.6 ps
+     clkbuf_2_2__f_u_host_bridge/_285_/Y   BUFx8_L    out 361.2  in 333.5  fanout 10
+     clkbuf_0_u_host_bridge/_285_/Y        BUFx8_L    out 333.1  in 306.3
+     u_host_bridge/_570_/GCLK              ICGx4_L    out 306.1  in 269.6
+     clkbuf_4_3_0_clock_root_cclk_net/Y    BUFx16f_L  out 218.2  in 176.6  fanout 23, slew 57.3 ps
+
+The gate sits 84 um east of the buffer that drives it, and that wire costs
+51 ps. Banks 4 to 7 hang on the same buffer, and their gated subtrees make
+up every sink past 340 ps (106 sinks past 350 ps). The early end is the pair
+of registers behind ``balance_cclk_587`` and ``balance_cclk_588`` (274.5 ps),
+10 ps before the next register.
+
+``flow/scripts/clock_eco.tcl`` runs in the ECO stage between the extraction
+and the repair, on the flow's extraction at SS, and counts sinks as the clock
+check does. With a margin of 10 ps it sets a late cut at 340 ps and an early
+cut at 280 ps. A clock buffer or gate whose whole cone arrives after the late
+cut gets the next faster threshold voltage, and one whose whole cone arrives
+before the early cut the next slower one. A cell that reaches a sink past
+the late cut, and whose earliest sink is after 300 ps, also gets a faster
+one. The swaps keep footprints and pins, so nothing moves. The figures are
+at SS, from probes in OpenROAD outside the flow:
+
+==============================================  =========  ======  =========  =====
+database and parasitics                         insertion  skew    hist_read  swaps
+==============================================  =========  ======  =========  =====
+make-signoff-4 routed, flow extraction          359.0      84.5    -23.8      0
+the same after clock_eco.tcl                    339.1      59.5    n/m        56
+make-signoff-4 after its ECO, sign-off's SPEF   361.6      87.1    -24.3      0
+the same, trial swaps (cuts 340 and 280 only)   344.9      65.2    -23.4      45
+the same, with the 300 ps rule as committed     339.2      59.5    -22.3      53
+==============================================  =========  ======  =========  =====
+
+Setup at SS without derates stayed at +68.4 ps in the trial. The swaps
+speed the launch of the bank forwarding registers and of the host bridge's
+result registers, so their hold paths are left to the ECO's hold repair,
+which runs after this step.
+
+In make-signoff-5 the step made the same 56 swaps on make-signoff-4's routed
+top (the top's folder was kept by its digest), and the ECO then rerouted
+every signal net from its guides (run record top-eco, top-eco-7). The
+project's clock check on sign-off's SS extraction of the result:
+
+.. code-block:: text
+
+   PASS  cclk insertion 340.1 ps, limit 350 ps (3836 sinks)
+   PASS  cclk skew 60.8 ps with offsets excluded, limit 80 ps
+   PASS  cclk group hist_read offset -21.8 ps, planned -30.0 ps, within 20 ps (72 sinks)
+
+A probe of the ECO's own extraction read the same 340.1 and 60.8 ps. In it
+the latest sinks are the configuration channel's hold registers of lane
+interface 1 (339.2 to 340.1 ps), and the early end is still the pair behind
+``balance_cclk_588`` (279.3 ps, that buffer now RVT), 5 ps before the next
+register. The SLVT share rose from 16.63% to 16.77% (6,408 of 38,208
+cells).
+
+=========================  ==================  ==================
+figure (cclk, SS, routed)  make-signoff-4      make-signoff-5
+=========================  ==================  ==================
+insertion                  361.6 ps            340.1 ps
+skew, offsets excluded     87.1 ps             60.8 ps
+hist_read offset           -24.3 ps            -21.8 ps
+earliest sink              274.5 ps            279.3 ps
+=========================  ==================  ==================

@@ -315,3 +315,30 @@ record top-cts, top-cts-12):
 The repair needed no hold buffer, and the route from the guides converged in
 33 minutes on 12 threads. Sign-off then read +11.5 ps of setup and +6.3 ps
 of hold on its own extraction (run record make-signoff, make-signoff-4).
+
+top-eco-7 (make-signoff-5)
+--------------------------
+
+The same stage on make-signoff-4's routed top, now with the clock step
+ahead of the repair (run record top-cts, top-cts-13). The 56 threshold-voltage
+swaps moved hold at FF from +8.4 to +7.8 ps before the repair, which added
+one hold buffer:
+
+.. code-block:: text
+
+   top_eco: before setup 7.0 ps, hold 7.8 ps, 2 slew violations
+   [INFO RSZ-0034] Found 12 slew violations.
+   [INFO RSZ-0039] Resized 6 instances.
+   [INFO RSZ-0038] Inserted 2 buffers in 6 nets.
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   top_eco: 9 cells moved or new, 39127 nets to route again
+   [INFO DRT-0199]   Number of violations = 12175.
+   [INFO DRT-0199]   Number of violations = 1159.
+   [INFO DRT-0199]   Number of violations = 720.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   top_eco: after  setup 11.6 ps, hold 8.1 ps, 0 slew violations
+
+The route converged in 32.3 minutes on 12 threads (peak 22.8 GB). Sign-off
+read +11.6 ps of setup at SS and +8.1 ps of hold at FF on its own
+extraction (run record make-signoff, make-signoff-5).
