@@ -14,7 +14,7 @@ paxton-sova is delivered as the level ``sova_top``, a rectangular block of about
 2.5:1. Four copies of the hardened lane ``sova_lane`` sit in a row along its
 south edge, lane 0 at the west. The strip above them holds the core on ``cclk``
 with its twelve SRAM macros in the east, and the AHB-Lite slave on ``hclk``. The
-die measures 698.544 x 284.580 um in run make-signoff-4 (specification, section
+die measures 698.544 x 284.580 um in run make-signoff-5 (specification, section
 12.1). Everything that crosses between clocks, and every reset synchronizer, is
 inside the block, so the chip sees six independent clock interfaces.
 
@@ -62,10 +62,10 @@ layout for the SRAMs, and their cells in the top's GDS are empty. Their
 Liberty views have no supply pins, so a timer that links the netlist with
 supply pins leaves out their 24 supply connections with a warning each.
 
-All twelve files of each level were built from run make-signoff-4 by ``make
+All twelve files of each level were built from run make-signoff-5 by ``make
 views`` and read back at every corner in both modes by ``make views-check``
 (92 items pass). The read-back gives the worst slack that sign-off reported
-for make-signoff-4, +11.5 ps of setup at SS and +6.3 ps of hold at FF on
+for make-signoff-5, +11.6 ps of setup at SS and +8.1 ps of hold at FF on
 the top. The first build of the views, from make-signoff-3, is run views-1
 (run record views).
 
@@ -73,17 +73,17 @@ the top. The first build of the views, from make-signoff-3, is run views-1
 -------------------
 
 Both levels were routed to GDS and judged by the project's sign-off in both
-modes at every corner in run make-signoff-4. Their clock trees carry the
+modes at every corner in run make-signoff-5. Their clock trees carry the
 scheduled offsets of the specification's section 12.5, and their scan chains
 are stitched by clock domain. The lane gives SIGNOFF PASS with 27 checks
-passed and the top SIGNOFF PASS with 29. The lane's own checks pass. Of the
-top's own checks, the floorplan, cell, flat timing, reset and scan flush
-checks pass, and the clock-tree check fails on the ``cclk`` insertion delay
-and skew alone, which section 9 lists. For that reason the run's final
-verdict fails on the top's own checks.
+passed and the top SIGNOFF PASS with 29. The own checks of both levels pass.
+At the top these are the floorplan, clock-tree, cell, flat timing, reset and
+scan flush checks, and the clock-tree check meets the ``cclk`` limits that
+make-signoff-4 missed (section 9). The views of both levels are built and
+read back, and the run's final verdict passes.
 
 The table below gives the results of both levels, with slack taken over both
-modes and every corner. Every figure in it comes from make-signoff-4. The
+modes and every corner. Every figure in it comes from make-signoff-5. The
 clock figures and the scan flush come from the project's own checks in that
 run, and the clock figures are measured on sign-off's extraction at SS.
 
@@ -92,18 +92,18 @@ result                              ``sova_lane``         ``sova_top``
 ==================================  ====================  ===========================
 verdict                             SIGNOFF PASS          SIGNOFF PASS
 checks                              27 pass               29 pass
-worst setup slack                   +23.1 ps              +11.5 ps, estimate
-worst hold slack                    +1.1 ps               +6.3 ps
+worst setup slack                   +23.1 ps              +11.6 ps, estimate
+worst hold slack                    +1.1 ps               +8.1 ps
 data slew over 0.32 ns at SS        none                  none
 DRC, LVS and routing                pass                  pass
 static IR drop, VDD and VSS         0.29% and 0.40%       1.29% and 1.29%, estimate
-power on the bench's workload       44.39 mW              237.31 mW with the four
+power on the bench's workload       44.39 mW              237.35 mW with the four
                                                           lanes, estimate
 gate-level benches, routed netlist  22 of 22 pass         22 of 22 pass
 ``lclk`` insertion delay            373.5 ps in the lane  481.9 to 517.4 ps from
                                                           each ``lclkN`` pin
 ``lclk`` skew, offsets excluded     80.8 ps               80.8 ps
-``cclk`` insertion delay and skew   no ``cclk``           361.6 and 87.1 ps,
+``cclk`` insertion delay and skew   no ``cclk``           340.1 and 60.8 ps,
                                                           estimate
 scan flush, routed netlists         4 chains pass         21 chains pass
 ==================================  ====================  ===========================
@@ -181,33 +181,33 @@ from the register nearest it.
 -----------------  ---------------------  ---------------------  --------
 clock      corner  min    mean    max     min    mean    max     mean
 =========  ======  =====  ======  ======  =====  ======  ======  ========
-``lclk0``  SS      431.2  453.2   468.5   426.3  470.8   517.4   445.6
-``lclk0``  TT      322.4  342.9   355.4   307.0  339.9   372.9   337.5
-``lclk0``  FF      261.1  279.6   290.9   240.3  266.4   292.1   275.4
-``lclk1``  SS      417.7  426.8   441.9   392.6  437.3   483.7   420.6
-``lclk1``  TT      314.7  322.6   335.8   283.6  316.5   349.5   318.1
-``lclk1``  FF      255.4  262.6   274.9   222.7  248.7   274.9   259.1
-``lclk2``  SS      400.2  413.8   429.9   390.9  435.3   481.9   407.3
-``lclk2``  TT      301.6  312.4   323.4   282.6  315.3   348.5   307.8
-``lclk2``  FF      244.8  254.2   263.5   222.0  248.0   273.7   250.5
-``lclk3``  SS      402.1  413.8   432.0   392.4  436.8   483.5   407.3
-``lclk3``  TT      302.4  311.9   325.0   283.5  316.2   349.5   307.2
-``lclk3``  FF      245.0  253.3   264.8   222.7  248.6   274.4   249.6
-``cclk``   SS      274.5  318.3   361.6                          311.9
-``cclk``   TT      209.5  242.3   287.5                          237.8
-``cclk``   FF      172.5  199.0   246.7                          195.5
-``hclk``   SS      129.4  151.6   168.4                          148.2
-``hclk``   TT       94.0  110.8   122.5                          108.5
-``hclk``   FF       74.6   88.2    97.2                           86.6
+``lclk0``  SS      431.1  452.7   466.9   426.3  470.8   517.4   445.2
+``lclk0``  TT      322.4  342.5   354.1   307.0  339.8   372.9   337.1
+``lclk0``  FF      261.1  279.3   289.7   240.3  266.4   292.1   275.0
+``lclk1``  SS      418.2  427.1   442.2   392.6  437.3   483.7   420.9
+``lclk1``  TT      315.0  322.7   336.0   283.6  316.5   349.5   318.2
+``lclk1``  FF      255.6  262.7   275.0   222.7  248.7   275.0   259.3
+``lclk2``  SS      401.9  414.7   429.9   390.9  435.3   481.9   408.3
+``lclk2``  TT      302.9  313.2   323.3   282.6  315.3   348.5   308.5
+``lclk2``  FF      245.8  254.8   263.5   222.0  248.0   273.7   251.1
+``lclk3``  SS      402.5  414.1   432.0   392.4  436.8   483.5   407.5
+``lclk3``  TT      302.7  312.1   325.0   283.5  316.2   349.5   307.4
+``lclk3``  FF      245.4  253.5   264.8   222.7  248.6   274.4   249.8
+``cclk``   SS      279.3  315.8   340.1                          309.4
+``cclk``   TT      212.3  240.7   268.2                          236.2
+``cclk``   FF      173.8  198.0   234.9                          194.5
+``hclk``   SS      129.4  151.6   168.4                          148.1
+``hclk``   TT       94.0  110.7   122.5                          108.4
+``hclk``   FF       74.6   88.2    97.2                           86.5
 =========  ======  =====  ======  ======  =====  ======  ======  ========
 
-Every figure comes from make-signoff-4. The first six columns were measured
+Every figure comes from make-signoff-5. The first six columns were measured
 on the routed top and lane with sign-off's extraction, which gives the same
 parasitics at every corner, and without on-chip derates
 (``scripts/clock_arrivals.tcl``). At SS the latest arrivals equal the
 insertion delays that the project's clock-tree check reported in that run.
-The twelve SRAM clock pins on ``cclk`` arrive at 285.5 to 314.1 ps at SS,
-214.3 to 238.1 ps at TT and 175.0 to 196.4 ps at FF. These rest on the SRAMs'
+The twelve SRAM clock pins on ``cclk`` arrive at 285.8 to 313.5 ps at SS,
+215.1 to 237.7 ps at TT and 176.0 to 196.0 ps at FF. These rest on the SRAMs'
 typical view and are estimates.
 
 4 Port timing
@@ -233,7 +233,7 @@ each    in, out    100 ps      2,500 ps    scan ports and ``scan_en``
 The functional budgets stand in ``shift`` as in ``func``, while every clock
 runs at 10 ns, so every functional port keeps at least 7.7 ns inside the block
 in ``shift`` (AHB inputs). Sign-off timed both modes at every corner in
-make-signoff-4.
+make-signoff-5.
 
 Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF
 load. The pin-to-pin LLR latency is 2D + 134 lane cycles, 150 at D = 8
@@ -275,7 +275,7 @@ does not time it across a change of mode.
 ---------------
 
 Scan is full, with chains by clock domain. The table below gives the chains of
-the routed netlists of make-signoff-4 as the scan flush traced them, with N the
+the routed netlists of make-signoff-5 as the scan flush traced them, with N the
 lane and k from 0 to 3. Each lane chain passes the top's ``lclkN`` registers of
 lane N and then chain k of the lane. Every stage inverts, since the scan flops
 have only an inverted output, so a chain of odd parity shifts out the inverse
@@ -310,9 +310,10 @@ Pins are on three edges, as the table below gives with the clock of each
 group. The lane pins lie straight below and above the lane that they serve,
 so each lane's group repeats at the lane pitch of 176.256 um. The west edge
 has no pins. The positions are those of the top's routed layout in
-make-signoff-4, which its LEF view from ``make views`` carries, in um from the die's west edge (south and north
-edges, the lane pins of lane 0, plus 176.256 N for lane N) or from its south
-edge (east edge). The die measures 698.544 x 284.580 um.
+make-signoff-5, which its LEF view from ``make views`` carries, in um from
+the die's west edge (south and north edges, the lane pins of lane 0, plus
+176.256 N for lane N) or from its south edge (east edge). The die measures
+698.544 x 284.580 um.
 
 =======  =====  =====================================  ===========  ===================
 edge     layer  pins                                   clock        position, um
@@ -351,7 +352,7 @@ the lane's grid stops at M6, whose straps are the lane's supply pins, and the
 top joins them from M7.
 
 The table below gives the power of the block on its supply in each mode, as
-sign-off measured it in make-signoff-4. Sign-off computes power at TT
+sign-off measured it in make-signoff-5. Sign-off computes power at TT
 (0.70 V, 25 C) from the activity of the testbench's workload run on the routed
 netlists, with every lane at full rate for 3,575 ns, ``lclkN`` at 888.6 ps,
 ``cclk`` at 1.0 ns, ``hclk`` at 4 ns and ``scan_en`` low. The lane's figure
@@ -361,25 +362,25 @@ comes from lane 0 in that run and counts for each of the four lanes.
 part                        ``func``      ``shift``
 ==========================  ============  ============
 four lanes, 44.39 mW each   177.57 mW     not measured
-top's own cells             13.05 mW      not measured
+top's own cells             13.10 mW      not measured
 twelve SRAM macros          46.69 mW,     not measured
                             estimate
-block, on VDD               237.31 mW,    not measured
+block, on VDD               237.35 mW,    not measured
                             estimate
 ==========================  ============  ============
 
-The block's 237.31 mW is a mean current of 339 mA at 0.70 V. Of each lane's
+The block's 237.35 mW is a mean current of 339 mA at 0.70 V. Of each lane's
 44.39 mW, 11.67 mW is in its clock tree, 15.03 mW in its flops and 17.69 mW
-in its logic, with 0.22 mW of leakage among them. Of the top's own 13.05 mW,
-8.39 mW is in its clock tree. The SRAMs' figure is 14.69 mW from their
+in its logic, with 0.22 mW of leakage among them. Of the top's own 13.10 mW,
+8.43 mW is in its clock tree. The SRAMs' figure is 14.69 mW from their
 typical views under the workload's activity, plus the specification's
 planning figures that sign-off adds, 3 mW for each ``fakeram_256x64`` and
-2.5 mW for each ``fakeregfile_128x64``. No power has been measured in ``shift``, because
-sign-off measures power in ``func`` alone.
+2.5 mW for each ``fakeregfile_128x64``. No power has been measured in
+``shift``, because sign-off measures power in ``func`` alone.
 
 The static IR drop inside the block is at most 3% on each rail, 1.0% in the
 lane and 2.0% in the top (specification, section 12.6). The table below gives
-the drop that sign-off measured at the power above in make-signoff-4, each
+the drop that sign-off measured at the power above in make-signoff-5, each
 level fed at its own supply pins. A lane's cells see the sum of both levels'
 drops.
 
@@ -396,7 +397,7 @@ the figures above, so its drop is an estimate.
 6.1 Routing layers
 ------------------
 
-The table below gives the wire of each level by layer in make-signoff-4, from
+The table below gives the wire of each level by layer in make-signoff-5, from
 sign-off's routing figures. The lane routes on M2 to M6 and leaves M7 to the
 top. Its abstract obstructs M1 to M6 over the whole lane but a strip of
 0.54 um at its west and east edges.
@@ -405,15 +406,15 @@ top. Its abstract obstructs M1 to M6 over the whole lane but a strip of
 layer  lane, um  top, um   used by the top over each lane
 =====  ========  ========  ==============================================
 M1     0         0         none
-M2     86,362    188,738   none
-M3     161,622   121,743   none
-M4     135,642   107,381   none
-M5     33,863    13,917    wires that end at the lane's pins
-M6     8,236     27,366    none, the lane's supply straps
-M7     0         132       the top's supply straps, no signal wire
+M2     86,362    188,850   none
+M3     161,622   121,705   none
+M4     135,642   107,203   none
+M5     33,863    13,986    wires that end at the lane's pins
+M6     8,236     27,442    none, the lane's supply straps
+M7     0         127       the top's supply straps, no signal wire
 =====  ========  ========  ==============================================
 
-In the routed top of make-signoff-4 no signal wire passes over a lane, and
+In the routed top of make-signoff-5 no signal wire passes over a lane, and
 the top's wires reach each lane only at its pins. Apart from those ends, the
 only wires of the top inside a lane's outline are M2 and M3 wires of its scan
 and cross-lane buffer chains in the edge strips, 182 to 309 um at lanes 0, 2
@@ -480,23 +481,25 @@ The limits below follow from the specification and the RTL.
 9 Open items
 ============
 
-Both levels are signed off. The table below lists the own checks that are
-still open in make-signoff-4, with make-signoff-3 for comparison.
+Both levels are signed off, and every own check passes in make-signoff-5, so
+no check of the layout is open. The ``cclk`` tree, the last open check,
+closed in that run. The table below gives its two figures in the last three
+runs, at SS on sign-off's extraction. They count the SRAM clock pins and are
+estimates.
 
-===============================  ==============  ==================  ==================
-item                             limit           make-signoff-4      make-signoff-3
-===============================  ==============  ==================  ==================
-``cclk`` insertion delay         at most 350 ps  361.6 ps, estimate  362.4 ps, estimate
-``cclk`` skew, offsets excluded  at most 80 ps   87.1 ps, estimate   101.4 ps, estimate
-===============================  ==============  ==================  ==================
+===============================  ==============  ==============  ==============  ==============
+item                             limit           make-signoff-5  make-signoff-4  make-signoff-3
+===============================  ==============  ==============  ==============  ==============
+``cclk`` insertion delay         at most 350 ps  340.1 ps        361.6 ps        362.4 ps
+``cclk`` skew, offsets excluded  at most 80 ps   60.8 ps         87.1 ps         101.4 ps
+===============================  ==============  ==============  ==============  ==============
 
-Run make-signoff-2 gave 344.7 and 82.0 ps with a buffer on each SRAM clock
-pin. In make-signoff-4 the ``cclk`` registers arrive at 274.5 to 361.6 ps at
-SS on sign-off's extraction. The early end is the same pair of free
-registers on one balancing buffer as in make-signoff-2 and make-signoff-3,
-10.4 ps ahead of the next register. The late end is the host bridge's result
-registers behind their clock gate, together with the forwarding registers
-under the banks' clock gates (run record top-cts).
+Run make-signoff-5 kept the routed top of make-signoff-4 and added a clock ECO
+before the hold and slew repair. It moved 56 clock cells of the ``cclk`` tree
+to a faster or slower threshold voltage, footprints kept, and the top was
+then rerouted (run record top-cts). The ``cclk`` registers arrive at 279.3 to
+340.1 ps at SS, against 274.5 to 361.6 ps in make-signoff-4, which leaves
+9.9 ps to the insertion limit.
 
 In the RTL, the tap FIFO's read data register is enabled without its read
 reset. This has no functional effect, and its repair is an RTL change after

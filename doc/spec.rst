@@ -942,7 +942,7 @@ routing at SS must be achieved within 20 ps of its plan.
    flow/skew_schedule.csv and a build's clock-tree checks, not edited by hand
 
 The table below gives each group's plan and the offset achieved at SS after
-routing in run make-signoff-4, in ps, as the project's clock-tree check measured
+routing in run make-signoff-5, in ps, as the project's clock-tree check measured
 it on sign-off's extraction. A group passes within 20 ps of its plan.
 
 =========  =====  =========  =====  =======  ========  ======  ===============================
@@ -956,7 +956,7 @@ sova_lane  lclk   acs_early  2648   -20.0    -27.6     pass    group B to group 
                                                                slice, launched early; the +X/2
                                                                and -X/2 split keeps the lane's
                                                                mean arrival
-sova_top   cclk   hist_read  72     -30.0    -24.3     pass    bank read data through
+sova_top   cclk   hist_read  72     -30.0    -21.8     pass    bank read data through
                                                                forwarding and the 32-bit
                                                                increment into write data, one
                                                                cycle

@@ -59,6 +59,9 @@ make-signoff-3      top     sign-off      +10.8      0         +9.2       0     
 top-eco-6           top     ECO           +11.5 (4)  0         +6.3 (4)   n/a        0       5,101.7 + macros
 make-signoff-4      lane    sign-off      +23.1      0         +1.1       0          0       13,150.4
 make-signoff-4      top     sign-off      +11.5      0         +6.3       0          0       5,101.7 + macros
+top-eco-7           top     ECO           +11.6 (5)  0         +8.1 (5)   n/a        0       5,101.8 + macros
+make-signoff-5      lane    sign-off      +23.1      0         +1.1       0          0       13,150.4
+make-signoff-5      top     sign-off      +11.6      0         +8.1       0          0       5,101.8 + macros
 ==================  ======  ============  =========  ========  =========  =========  ======  ======================
 
 (1) Before the ECO's repairs, on its own extraction (top-eco-1 of
@@ -72,6 +75,9 @@ corners. The other checks were not run on this layout.
 SDC (top-eco-5 of make-signoff-3). Before its repairs, +7.1 and +7.7 ps.
 (4) The same for top-eco-6 of make-signoff-4. Before its repairs, +7.0 and
 +8.4 ps, with two slew violations.
+(5) The same for top-eco-7 of make-signoff-5, whose clock step swapped the
+threshold voltage of 56 cclk cells first. Before its repairs, +7.0 and
++7.8 ps, with two slew violations.
 
 The records of the runs that decided something follow.
 

@@ -722,3 +722,144 @@ sign-off 35 min (the top's placement to global route, 29 min, beside it),
 top route and finish 44 min, ECO 44 min, top sign-off 68 min, own checks
 44 min and views 9 min, about 6 h in all, against the goal of
 4.5 h. Sign-off at ``-j 6`` saved 37 minutes on the top's DRC.
+
+make-signoff-5
+==============
+
+Commit 6d9eed0, the clock ECO step (run record top-cts, top-cts-13).
+``make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record`` ran in a worktree
+of that commit, with ``build/`` a copy of make-signoff-4's flow folders. The
+step changed only ``flow/scripts/clock_eco.tcl``, ``top_eco.tcl`` and
+``flow/flow.mk``, which are not inputs of either level's digest, so both
+levels were kept up to the routed top and the run began at the lane's views
+and the top's ECO. It is therefore not a run from an empty folder.
+
+How it ran
+----------
+
+The table below gives each step's span, from the log and the files'
+times.
+
+=======================================  ==============  ======================
+step                                     time            result
+=======================================  ==============  ======================
+lane views and clock figures (kept)      17:27 to 17:30  kept lane
+lane sign-off, ``-j 6``                  17:30 to 18:07  SIGNOFF PASS, 27
+top ECO: extraction, clock step          18:07 to 18:09  56 swaps
+top ECO: repair, route, report, GDS      18:09 to 18:52  9 cells, route 0
+lane own checks, beside the ECO          18:07 to 18:27  pass
+top sign-off, ``-j 6``                   18:52 to 19:50  SIGNOFF PASS, 29
+top own checks                           19:50 to 20:28  pass
+hand-off views and read-back             20:28 to 20:36  92 items pass
+=======================================  ==============  ======================
+
+.. code-block:: text
+
+   PASS  cclk insertion 340.1 ps, limit 350 ps (3836 sinks)
+   PASS  cclk skew 60.8 ps with offsets excluded, limit 80 ps
+   PASS  cclk group hist_read offset -21.8 ps, planned -30.0 ps, within 20 ps (72 sinks)
+   PASS  SLVT share 16.77% (6408 of 38208 cells), limit 32%
+   PASS  hold-buffer share 7.23% (5060 buffers, 368.9 of 5101.8 um2), under 8%
+   flat_timing: pass                     (func and shift, SS and FF)
+   PASS rtl (26 s), PASS netlist (469 s)  (four-state reset)
+   RESULT chains 21, failing 0, edges 8284
+   PASS sova_top flush
+   views_check: 92 pass, 0 fail
+   signoff: sova_lane exit 0
+   signoff: sova_top exit 0
+   signoff: own-checks-lane exit 0
+   signoff: own-checks-top exit 0
+   signoff: views exit 0
+
+``make signoff`` exited 0 after 3 h 9 min. Every lane figure equals
+make-signoff-4's. Flat timing's worst setup is ``cclk`` at SS (+11.6 ps),
+its worst hold +1.1 ps inside the lanes at FF, as before.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 401 s
+   PASS  clocks       40 of 40 items passed, 694 s
+   PASS  gatesim      22 of 22 items passed, 1282 s
+   PASS  equiv        6 of 6 items passed, 1432 s
+   PASS  mutants      2 of 2 items passed, 1831 s
+   PASS  drc          3 of 3 items passed, 3472 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sova_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The table below sets the top's figures against make-signoff-4.
+
+=========================  ==================  ==================
+figure (sova_top)          make-signoff-4      make-signoff-5
+=========================  ==================  ==================
+setup, SS                  +11.5 ps            +11.6 ps
+hold, FF                   +6.3 ps             +8.1 ps
+clock slew, TT             29.9 ps             29.9 ps
+IR drop                    1.29%               1.29%
+power (lanes included)     237.31 mW           237.35 mW
+cell area                  5,101.7 um2         5,101.8 um2
+wire length                459,278 um          459,314 um
+cclk insertion / skew      361.6 / 87.1 ps     340.1 / 60.8 ps
+hold-buffer share          7.23%               7.23%
+SLVT share                 16.63%              16.77%
+=========================  ==================  ==================
+
+Memory
+------
+
+The kernel's OOM killer ended both Yosys processes of the top's mutant
+proofs (28.2 and 27.1 GB resident) at 19:01 and 19:08, as in every top
+sign-off run since make-signoff-2. Sign-off then notes that survivors were
+not tried for differences that no output uses (``yosys exited with -9``),
+so the killed proofs can only leave a mutant a survivor, and ``mutants``
+passed with them. A first start of the lane's release run (below) beside
+the top's sign-off was ended by the OOM killer at 19:24 (22.4 GB, started
+with the highest OOM score so that it would go first), and was run again
+after the top's sign-off. Nothing else was ended.
+
+Release bars
+------------
+
+``make release`` (``signoff run --release``, ``-j 6``) ran on this build in
+worktrees of later commits whose design, flow and constraint files equal
+6d9eed0's: the lane's at commit a01a063 from 19:53 to 20:24, beside the
+top's own checks, and the top's at commit 2a4f526, which holds this run's
+record and the emptied pending list, from 20:33.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sova_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Stage times
+-----------
+
+From an empty folder in this order, a pass would take the lane's own stages
+of make-signoff-2 (synthesis to routed views about 2 h 6 min) and this run's
+other stages (lane sign-off 37 min with the top's placement to global
+route, 29 min in make-signoff-4, beside it; the top's route and finish,
+44 min in make-signoff-4; ECO 45 min; top sign-off 58 min; own checks
+38 min; views 8 min), about 5 h 56 min in all, against the goal of 4.5 h.
+It was not run from an empty folder.
+
+The lane's detailed route is the largest stage. Its log in make-signoff-2
+(the lane of this run) gives 91 minutes on 12 threads and a peak of
+29.6 GB. The first pass ended with 24,405 violations, and the second pass,
+at 31.6 minutes, took longer than the first (21.0 minutes):
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing       29      0   1449      0   1905      0    695      0    108      0     12
+   Recheck             27      0   4482      0   2985      0    864      0    142      0      4
+   Short                0      2   1195     29    415     19    426     21    126      0     11
+   eolKeepOut           0      0   6585      0    511      0    734      0     63      0      6
+   Total wire length on LAYER M2 = 88397 um.
+   Total wire length on LAYER M3 = 162758 um.
+   Total wire length on LAYER M4 = 135136 um.
+   Total wire length on LAYER M5 = 33925 um.
+   Total wire length on LAYER M6 = 8060 um.
+
+M2 carries most of the first pass's violations, while M5 and M6 carry a
+tenth of the wire. Moving more of the lane's wire to M5 and M6 at global
+route (the layer adjustments of ``flow/lane/config.mk``) is the next
+change to try; it has not been run.

@@ -148,6 +148,22 @@ each of the top's six sessions fails at the link:
 Without ``sta`` on the path, each of the 14 sessions fails with
 ``exit 127 without a verdict``.
 
+make-signoff-5
+==============
+
+``make signoff`` wrote and read back the views at its end in make-signoff-5
+(20:28 to 20:36), the release's build. The read-back passed 92 items and
+failed none, and its worst slacks equal sign-off's for that run (top setup
++11.6 ps at SS, hold +8.1 ps at FF):
+
+.. code-block:: text
+
+   PASS  sova_top SS func               sdc        sova_top_func.sdc: 6 clocks, check_setup clean, worst setup 11.6 ps, hold 15.4 ps
+   PASS  sova_top FF func               sdc        sova_top_func.sdc: 6 clocks, check_setup clean, worst setup 251.8 ps, hold 8.1 ps
+   PASS  sova_top FF shift              sdc        sova_top_shift.sdc: 6 clocks, check_setup clean, worst setup 7277.9 ps, hold 8.1 ps
+   PASS  sova_top                       gds        sova_top.gds: top cell sova_top, 698.544 x 284.580 um, 248 cells below, empty: fakeram_256x64 fakeregfile_128x64
+   views_check: 92 pass, 0 fail
+
 Not checked
 ===========
 
