@@ -73,11 +73,10 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
-# The lane's views read the minimum delay from its clock to its outputs 3 to
-# 6.5 ps later than flat timing of the same layouts at FF (top-route-4 with
-# the lane of lane-signoff-3: LLR -4.9, configuration read data -6.5, tap
-# -3.0 ps). The flow repairs hold at the top against flat timing's figure,
-# so it times the lane's arcs 3% earlier than the rest (SOVA_LANE_EARLY_DERATE).
+# The lane's views read its minimum clock-to-output delay 3 to 6.5 ps later
+# than flat timing of the same layouts at FF (run record top-route). The
+# flow repairs hold against flat timing's figure, so it times the lane's
+# arcs 3% earlier than the rest (SOVA_LANE_EARLY_DERATE).
 if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]
     && [info exists ::env(SOVA_LANE_EARLY_DERATE)]} {
     set_timing_derate -early -cell_delay $::env(SOVA_LANE_EARLY_DERATE) [get_lib_cells */sova_lane]

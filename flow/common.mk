@@ -23,10 +23,10 @@ export SDC_FILE             := $(SOVA_SDC_FILE)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# Cells keep their module's name, small modules included. Flops and clock
-# buffers come from the first Vt named. The stock adder map and synthesis's
-# own ABC pass both cost speed at this size. DONT_USE_CELLS goes on make's
-# command line (flow.mk), since the platform assigns it with '='.
+# Flops and clock buffers come from the first Vt named. The stock adder map
+# and synthesis's own ABC pass both cost speed at this size. DONT_USE_CELLS
+# goes on make's command line (flow.mk), since the platform assigns it with
+# '='.
 export SYNTH_SCRIPT            := $(SOVA_FLOW_DIR)/scripts/synth.tcl
 export SYNTH_HIERARCHICAL      := 1
 export SYNTH_MINIMUM_KEEP_SIZE := 0
@@ -55,9 +55,9 @@ export LAYER_PARASITICS_FILE := $(SOVA_FLOW_DIR)/scripts/set_rc.tcl
 # Lengths in um. The grids are the lcm of site and M5 pitch in x (0.054,
 # 0.048) and two rows in y, so a lane placed on them keeps its tracks.
 # The cclk core region reaches SOVA_CORE_WEST west of the SRAM rows.
-# Channels and the south band stay under the specification's 12 um and keep
-# 8.6 um of rows between halos. The gap in front of each SRAM's pins leaves
-# 4.3 um of rows there, room for the hold buffers its 50 ps inputs need.
+# Channels and the south band stay under 12 um and keep 8.6 um of rows
+# between halos. The gap in front of each SRAM's pins leaves 4.3 um of rows
+# there, room for the hold buffers its 50 ps inputs need.
 export SOVA_LANE_UTILIZATION := 54
 export SOVA_TOP_UTILIZATION  := 52
 export SOVA_TOP_ASPECT       := 2.5
@@ -97,10 +97,10 @@ export POST_DETAIL_PLACE_TCL  := $(SOVA_FLOW_DIR)/scripts/post_place.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# SRAM clock pins are held off the tree while it is built and joined to the
-# register tree after; the skew schedule is applied next. Port budgets follow
-# the built tree, so the SDC is read again in the hook before repair. The
-# block keeps a few ps of hold for flat timing.
+# SRAM clock pins join the register tree after it is built, and the skew
+# schedule is applied next. Port budgets follow the built tree, so the SDC
+# is read again before repair. The block keeps a few ps of hold for flat
+# timing.
 export SOVA_SKEW_SCHEDULE     := $(SOVA_ROOT)/flow/skew_schedule.csv
 export CTS_BUF_LIST           := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            := $(SOVA_FLOW_DIR)/scripts/pre_cts.tcl

@@ -37,7 +37,7 @@ LANE_FINAL_FLOW = $(LANE_FLOW) FLOW_VARIANT=$(LANE_FINAL_VARIANT)
 TOP_FLOW  = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(FLOW_BUILD)/sova_top \
             SOVA_LANE_VIEWS=$(TOP_VIEWS) SOVA_LANE_CLOCK=$(LANE_CLOCK) $(if $(TOP_JSON),SOVA_DESIGN_JSON=$(abspath $(TOP_JSON)))
 
-# The top's final database is its ECO's where one was made (top-eco).
+# ECO database where present
 TOP_FINAL_VARIANT ?= $(if $(wildcard $(FLOW_BUILD)/sova_top/results/asap7/sova_top/eco/6_final.odb),eco,base)
 TOP_FINAL_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT)
 
@@ -49,13 +49,12 @@ LANE_PLACED   := $(FLOW_BUILD)/sova_lane/abstract_place
 LANE_TREE     := $(FLOW_BUILD)/sova_lane/abstract_cts
 LANE_CLOCK    := $(FLOW_BUILD)/sova_lane/clock_tree_routed.txt
 
-# The top is built on the routed lane's views and clock figures, the ones
-# that sign-off reads. Built on the tree-stage views, which read the lane's
-# clock-to-output 18% later than the routed ones at FF and SS (make-signoff-2:
-# 337.5 against 279.2 ps on llr_data[8] at FF), the top was hold-repaired
-# short on the lane's outputs. The flow redoes every top stage when the views
-# change, since they are inputs of its synthesis. CI's early checks build the
-# top's netlist on the placed lane's views instead.
+# The top is built on the routed lane's views and clock figures, which
+# sign-off reads. The tree-stage views read the lane's clock-to-output 18%
+# later, and the top was then hold-repaired short on the lane's outputs (run
+# record make-signoff). Every top stage is redone when the views change,
+# since they are inputs of its synthesis. CI's early checks build the top's
+# netlist on the placed lane's views instead.
 TOP_VIEWS ?= $(LANE_ABSTRACT)
 
 # Inputs of each level, whose digest decides whether a build folder is kept
@@ -104,10 +103,9 @@ lane-final: lane-route
 	ln -sf $(LANE_RESULTS)/6_final.odb $(FLOW_BUILD)/sova_lane/final.odb
 	ln -sf $(LANE_RESULTS)/6_final.gds $(FLOW_BUILD)/sova_lane/final.gds
 
-# Slew ECO on the routed lane (flow/scripts/lane_eco.tcl), then the flow's
-# final report (extraction, netlist, DEF) and GDS on its result, under
-# FLOW_VARIANT=eco. Not part of make signoff: its one run did not finish
-# (runs/lane-route.rst). Use it with LANE_FINAL_VARIANT=eco.
+# Slew ECO on the routed lane, then the flow's final report and GDS under
+# FLOW_VARIANT=eco. It is not part of make signoff, because its one run did
+# not finish (run record lane-route). Use it with LANE_FINAL_VARIANT=eco.
 lane-eco: lane-final
 	rm -rf $(LANE_ECO)
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=6_eco \
@@ -116,8 +114,7 @@ lane-eco: lane-final
 	ln -sf $(LANE_ECO)/6_final.odb $(FLOW_BUILD)/sova_lane/final.odb
 	ln -sf $(LANE_ECO)/6_final.gds $(FLOW_BUILD)/sova_lane/final.gds
 
-# Views of the lane, one corner a session, from the SDC without its driving
-# cell
+# Lane views, one corner a session
 lane-abstract-place: lane-place
 	$(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=3_place LANE_VIEW_DIR=$(LANE_PLACED)
 
@@ -178,20 +175,14 @@ top-final: top-route
 	ln -sf $(TOP_RESULTS)/6_final.odb $(FLOW_BUILD)/sova_top/final.odb
 	ln -sf $(TOP_RESULTS)/6_final.gds $(FLOW_BUILD)/sova_top/final.gds
 
-# Hold, slew and setup ECO on the routed top (flow/scripts/top_eco.tcl) on
-# its own extraction and the routed lane's views, then the flow's final
-# report and GDS on its result, under FLOW_VARIANT=eco. Between the
-# extraction and the repair, cclk is balanced by threshold-voltage swaps on
-# that extraction (flow/scripts/clock_eco.tcl), within SOVA_CLOCK_ECO_MARGIN
-# ps of the clock check's limits. The repair runs with the routing thread
-# count.
+# Hold, slew and setup ECO on the routed top, then the flow's final report
+# and GDS under FLOW_VARIANT=eco. Between the extraction and the repair,
+# cclk is balanced by Vt swaps within SOVA_CLOCK_ECO_MARGIN ps of the clock
+# check's limits.
 #
-# Only new and resized cells move, but every signal net is routed again
-# from its guides (SOVA_ECO_REROUTE=all). With the old wires kept and only
-# the touched nets removed, the router's first passes still swept the whole
-# top at 15 minutes each, stayed near 1,200 violations and stopped on a pin
-# without access point (top-eco-4), while the top's own route from the same
-# guides converges in about 35 minutes on 12 threads.
+# Every signal net is routed again from its guides (SOVA_ECO_REROUTE=all).
+# With only the touched nets removed, the router swept the whole top on each
+# pass and stopped on a pin without access point (run record top-eco).
 TOP_ECO := $(FLOW_BUILD)/sova_top/results/asap7/sova_top/eco
 SOVA_ECO_HOLD_MARGIN       ?= 8
 SOVA_ECO_CLOCK_SLEW        ?= 60
@@ -219,7 +210,7 @@ top-eco: top-final
 # Checks
 # ----------------------------------------------------------------------------
 
-# Each level's SDC in both modes on its synthesized netlist
+# SDC of each level and mode
 sdc-check:
 	status=0; \
 	for mode in func shift; do \
@@ -230,7 +221,7 @@ sdc-check:
 	done; \
 	exit $$status
 
-# The lane through global placement, then its database and logs are judged.
+# Lane gates after global placement
 flow-ci:
 	$(FLOW_STAMP) $(FLOW_BUILD)/sova_lane "$(LANE_CORES) $(LANE_ROUTE_CORES) $(FLOW_DONT_USE)" $(LANE_INPUTS)
 	$(LANE_FLOW) 3_3_place_gp
@@ -245,7 +236,7 @@ floorplan-check-top:
 	$(if $(filter 6_final.odb,$(TOP_CHECK_DB)),$(TOP_FINAL_FLOW),$(TOP_FLOW)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_floorplan SOVA_CHECK_DB=$(or $(TOP_CHECK_DB),3_place.odb)
 
-# Clock trees at SS after routing, with sign-off's extracted wires
+# Routed clock trees at SS
 clock-check: clock-check-lane clock-check-top
 
 clock-check-lane:
@@ -258,7 +249,7 @@ clock-check-top:
 	    SOVA_CHECK_DB=6_final.odb SOVA_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/sova_top/parasitics/SS.spef \
 	    SOVA_LANE_CLOCK=$(FLOW_BUILD)/sova_lane/clock_tree_final.txt
 
-# SLVT and hold-buffer shares of each level
+# SLVT and hold-buffer shares
 cells-check: cells-check-lane cells-check-top
 
 cells-check-lane:
@@ -269,7 +260,7 @@ cells-check-top:
 	$(TOP_FINAL_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_cells.tcl RUN_LOG_NAME_STEM=check_cells \
 	    SOVA_CHECK_DB=6_final.odb
 
-# Lanes and top timed flat, each mode at each corner in a session of its own
+# Flat timing per mode, corner
 flat-timing:
 	status=0; \
 	for mode in func shift; do \
@@ -280,8 +271,7 @@ flat-timing:
 	done; \
 	exit $$status
 
-# Layout pictures for the run records: a stage's cells coloured by unit,
-# without filler, tap and decap cells
+# Run record layout pictures
 PICTURE_STAGE ?= 6_final
 pictures:
 	mkdir -p $(FLOW_BUILD)/pictures
@@ -298,11 +288,9 @@ pictures:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each level's views in VIEWS_OUT/<level>, from its final database and
-# sign-off's extraction (scripts/write_views.tcl). The lane's LEF and
-# Liberty are its abstract's (lane-abstract). The top's are written here,
-# its Liberty on the lane's. No flow stage runs here, so every input must
-# exist already.
+# Each level's views in VIEWS_OUT/<level>. The lane's LEF and Liberty are
+# its abstract's, and the top's are written here on the lane's. No flow stage
+# runs here, so every input must exist already.
 VIEWS_OUT     ?= $(BUILD)/views
 VIEWS_THREADS ?= 3
 VIEW_ROOT      = $(abspath $(VIEWS_OUT))
@@ -313,7 +301,7 @@ VIEW_SETTINGS  = VIEW_LEVEL=$(1) VIEW_DIR=$(VIEW_ROOT)/$(1) VIEW_DB=$(FLOW_BUILD
 
 .PHONY: views views-lane views-top views-check
 
-# GDS, SPEF, both netlists and the SDC of each mode
+# GDS, SPEF, netlists and SDC
 define level_views
 	rm -rf $(VIEW_ROOT)/$(1)
 	mkdir -p $(VIEW_ROOT)/$(1)
@@ -347,6 +335,6 @@ views-top: views-lane
 	    $(call VIEW_SETTINGS,sova_top) VIEW_STEP=model VIEW_CORNER=$$corner $(VIEW_WRITE) || exit 1; \
 	done
 
-# Every view loaded back by OpenSTA at each corner and mode, and by KLayout
+# Views loaded back
 views-check:
 	VIEWS_JOBS=$(VIEWS_THREADS) bash scripts/views_check.sh $(VIEW_ROOT)

@@ -2,8 +2,6 @@
 # check_constraints.tcl : level SDC in one mode on its netlist
 # ============================================================================
 
-# Run by make sdc-check, one session a mode. Exits 1 on any miss.
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SOVA_FLOW_DIR)/scripts/sdc_check.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -2,9 +2,6 @@
 # ci_check.tcl : lane gates on constraints, macros and supplies
 # ============================================================================
 
-# Run by make flow-ci after global placement. Exits 1 on any miss, and on
-# any log or report it cannot read.
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SOVA_FLOW_DIR)/scripts/sdc_check.tcl
 
@@ -58,7 +55,7 @@ if {[catch {
     }
     pass "logs read: [join $logs {, }]"
 
-    # The floorplan step runs check_setup on the flow's own SDC.
+    # check_setup on the flow's SDC
     set handle [open $::env(LOG_DIR)/2_1_floorplan.log]
     set text [read $handle]
     close $handle

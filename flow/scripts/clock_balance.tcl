@@ -1,24 +1,12 @@
 # ============================================================================
-# clock_balance.tcl : early leaf nets of the built tree delayed to the late
+# clock_balance.tcl : early clock leaf nets delayed behind buffers
 # ============================================================================
 
-# The tree builder balances gated against free branches coarsely: at the
-# top, free leaves (the lane-port registers among them) came about 100 ps
-# before the leaves behind clock gates, and the port budgets, which count
-# from the clock's mean arrival, then cost hold buffers and setup. Each leaf
-# net whose registers' mean arrival at the slow corner (placement
-# parasitics) lies more than SOVA_BALANCE_WINDOW ps before the clock's mean
-# register arrival, taken before the first round, gets a chain of delay
-# buffers between its driver and its loads, one for each 20 ps it is early
-# (at most four a round), and the rounds repeat until no leaf is early or
-# SOVA_BALANCE_ROUNDS are done. Each buffer is of the leaf driver's type when
-# that is a buffer (BUFx8 otherwise), so the leaf keeps its drive. Only delay
-# is added: late leaves stay as they are, and the clock's latest arrival does
-# not grow. A first version put one BUFx4 a round on each leaf: after six
-# rounds the lane-port registers were still 145 to 181 ps before their mean
-# at SS, and a BUFx4 driving a leaf broke the clock slew limit (top-cts-4).
-#
-# Sourced by clock_offsets.tcl before the lane clocks and the schedule.
+# The tree builder put free leaves, the lane-port registers among them,
+# about 100 ps before the gated ones, and port budgets count from the mean
+# arrival. Each early leaf net gets a chain of buffers of its driver's type,
+# one per 20 ps early, so the leaf keeps its drive. A single BUFx4 a round
+# broke the clock slew limit (run record top-cts).
 
 set balance_window [expr {[info exists ::env(SOVA_BALANCE_WINDOW)] ? $::env(SOVA_BALANCE_WINDOW) : 30.0}]
 set balance_rounds [expr {[info exists ::env(SOVA_BALANCE_ROUNDS)] ? $::env(SOVA_BALANCE_ROUNDS) : 8}]
@@ -27,7 +15,7 @@ set balance_cell   [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 proc balance_leaves {clock target apply} {
     upvar balance_window window balance_cell cell
     set block [ord::get_db_block]
-    # Leaf nets and their register clock pins, lane macros aside
+    # Leaf nets, lane macros aside
     set leaves {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set name [get_full_name $pin]
@@ -122,11 +110,9 @@ proc balance_leaves {clock target apply} {
 # Slow clock drivers
 # ----------------------------------------------------------------------------
 
-# The tree builder drives a gate's subtree and some leaves with a BUFx8 into
-# 30 fF or more, whose slow edge cost the top's cclk banks about 40 ps at SS
-# (top-cts-6). With SOVA_CLOCK_DRIVER_SLEW (ps, the top's configuration),
-# each tree buffer whose output edge is slower than that at the slow corner
-# is sized up, one size a round, before the leaves are balanced.
+# Tree buffers with an output edge slower than SOVA_CLOCK_DRIVER_SLEW ps at
+# SS are sized up before the leaves are balanced, because a BUFx8 into 30 fF
+# or more cost the top's cclk banks about 40 ps (run record top-cts).
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SOVA_CLOCK_DRIVER_SLEW)] && $::env(SOVA_CLOCK_DRIVER_SLEW) ne ""} {
     set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -161,6 +147,7 @@ if {[info exists ::env(SOVA_CLOCK_DRIVER_SLEW)] && $::env(SOVA_CLOCK_DRIVER_SLEW
     detailed_placement
 }
 
+# Early leaves per clock
 set ::sova_balance_count 0
 foreach clock [get_clocks *] {
     set name [get_name $clock]

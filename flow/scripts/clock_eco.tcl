@@ -1,27 +1,12 @@
 # ============================================================================
-# clock_eco.tcl : cclk balanced on the routed top's extraction by Vt swaps
+# clock_eco.tcl : cclk balanced by Vt swaps on extracted wires
 # ============================================================================
 
-# The tree stage balances cclk on placement estimates, and once routed both
-# ends moved by more than its margins: in make-signoff-4, sign-off's
-# extraction read 361.6 ps of insertion and 87.1 ps of skew. The late end was
-# the gated subtrees of the host bridge and of banks 4 to 7, behind one
-# buffer whose wire to their gates is 84 um long; the early end two registers
-# on one balance buffer's leaf (run record top-cts).
-#
-# This step reads the routed top with its extraction at SS, as the clock
-# check counts it: registers and macros of cclk, the lanes left out, each
-# scheduled group's arrivals less its planned offset. A clock buffer or gate
-# whose whole fanout cone arrives at or after the late cut moves to the next
-# faster threshold voltage (R to L to SLVT); one whose whole cone arrives at
-# or before the early cut moves to the next slower one. A cell that reaches a
-# sink past the late cut and whose cone starts after the shared cut moves
-# faster too, since its earliest sink then stays clear of the early end.
-# A swap of threshold voltage keeps the cell's footprint and pins, so the
-# placement and the wires stand. The repair step reads the result.
-#
-# Reads  $RESULTS_DIR/6_final.odb, $SOVA_ECO_DIR/eco_before.spef
-# Writes $SOVA_ECO_DIR/6_clock.odb, $REPORTS_DIR/6_eco_clock.rpt
+# The tree stage balances cclk on placement estimates, and routing moved
+# both ends past the margins (run records make-signoff and top-cts). Clock
+# cells whose whole cone is late move to a faster Vt, and those whose whole
+# cone is early to a slower one. A Vt swap keeps the footprint and pins, so
+# the placement and wires stand.
 
 suppress_message STA 1212
 foreach library $::env(SLOW_LIB_FILES) {
@@ -37,8 +22,7 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SOVA_ECO_DIR)/eco_before.spef
 unset_timing_derate
 
-# Limits of the clock check (scripts/check_clock_tree.tcl) and the margin
-# that this step keeps inside them, in ps
+# Clock check limits, ps
 set insertion_limit 350.0
 set skew_limit      80.0
 set margin          $::env(SOVA_CLOCK_ECO_MARGIN)
@@ -56,8 +40,8 @@ proc note {text} {
 # Scheduled groups of cclk
 # ----------------------------------------------------------------------------
 
-# Lines of flow/skew_schedule.csv: level, group, clock, pins, planned offset,
-# then the quoted path, the only field that may hold a comma
+# Only the last field (the quoted path) may hold a comma, so a plain split
+# serves.
 set groups {}
 set handle [open $::env(SOVA_FLOW_DIR)/skew_schedule.csv]
 foreach line [lrange [split [string trim [read $handle]] \n] 1 end] {
@@ -87,8 +71,7 @@ proc planned_offset {pin} {
 # Arrivals and clock paths
 # ----------------------------------------------------------------------------
 
-# Each sink of cclk with its arrival less the planned offset, in ps from the
-# clock's port, as {pin arrival} pairs
+# Sink arrivals less planned offsets
 proc sink_arrivals {} {
     set clock  [get_clocks cclk]
     set origin [get_property [lindex [get_property $clock sources] 0] arrival_max_rise]
@@ -115,7 +98,7 @@ proc clock_input {cell} {
     return ""
 }
 
-# Clock cells from a sink up to the port
+# Clock cells up to the port
 proc path_cells {pin_name} {
     set cells {}
     set pin [get_pins $pin_name]
@@ -198,6 +181,8 @@ for {set round 1} {$round <= 4} {incr round} {
         if {![regexp {^(BUF|INV|ICG).*_ASAP7_75t_(SL|L|R)$} $master -> kind vt]} {
             continue
         }
+        # A late cell whose cone starts after the shared cut stays clear of the
+        # early end, so it moves faster too
         if {$cone_early($cell) >= $late_cut
             || ($cone_late($cell) >= $late_cut && $cone_early($cell) >= $shared_cut)} {
             if {$vt ne "SL"} {

@@ -23,12 +23,10 @@ proc net_driver {net} {
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Each pin joins the leaf net of the nearest register that its old net
-# clocked: the register's clock must come from the same source as the old
-# net, walking up through buffers to a port or a clock gate, where a gate's
-# clones count as the gate. Nearness alone once hung the delay lines' SRAMs
-# on a leaf behind a register-enable gate of the same module, and the routed
-# top failed its gate-level benches (top-signoff-1).
+# Each pin joins the leaf net of the nearest register with the same clock
+# source, a gate's clones counting as the gate. Nearness alone hung the
+# delay lines' SRAMs behind a register-enable gate, and the routed top
+# failed its gate-level benches (run record top-signoff).
 proc clock_source {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver [net_driver $net]
@@ -118,8 +116,8 @@ if {[$block findInst u_lane0] ne "NULL"} {
 # Scheduled offsets
 # ----------------------------------------------------------------------------
 
-# Late groups get a delay buffer on each leaf net they share; early groups
-# move one level up the tree, never past a clock gate.
+# Late groups get a delay buffer on each leaf net they share. Early groups
+# move one level up the tree, but never past a clock gate.
 package require csv
 set handle [open $::env(SOVA_SKEW_SCHEDULE)]
 set header [csv::split [gets $handle]]

@@ -3,15 +3,11 @@
 # flow_stamp.sh : redo a level only when its inputs' content changes
 # ============================================================================
 
-# Usage: flow_stamp.sh WORK_FOLDER SETTINGS INPUT...
-#
-# SETTINGS is the text of the make settings that reach the flow from its
-# command line (thread count, barred cells), which count as an input.
-#
 # A fresh checkout dates every file anew, so make alone would redo a build
-# folder that a later session gets back. The inputs' digest decides instead:
-# with the same digest the level's outputs are dated now and make goes on
-# from the last finished stage; with another digest the folder is emptied.
+# folder that a later session gets back. The digest of the inputs decides
+# instead, and the make settings from the command line count as an input.
+# With an unchanged digest the outputs are dated now, so make resumes from
+# the last finished stage.
 
 set -euo pipefail
 
@@ -33,7 +29,7 @@ if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
 fi
 
 if [ -d "$work" ] && [ -n "$(ls -A "$work")" ]; then
-    # A folder without a digest was built by hand: it is never emptied here.
+    # A folder without a digest was built by hand, so it is never emptied.
     if [ ! -f "$stamp" ]; then
         echo "flow_stamp: $work has outputs but no inputs.sha256; empty it or build with SOVA_STAMP=0"
         exit 1

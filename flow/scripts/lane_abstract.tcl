@@ -2,8 +2,8 @@
 # lane_abstract.tcl : lane LEF and one corner's Liberty
 # ============================================================================
 
-# One corner a session: with both loaded, the fast view would get the slow
-# clock-to-output and hide hold misses at the top.
+# Each session loads one corner, because with both loaded the fast view
+# would get the slow clock-to-output and hide hold misses at the top.
 set corner $::env(SOVA_ABSTRACT_CORNER)
 set views  $::env(SOVA_ABSTRACT_DIR)
 set stem   $::env(SOVA_ABSTRACT_SOURCE)
@@ -17,8 +17,7 @@ set ::lane_abstract 1
 read_sdc $::env(SOVA_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 
-# Placed views have ideal clocks; later ones carry the tree, and the final
-# one its extracted wires.
+# Propagated clocks after placement
 if {$stem ne "3_place"} {
     set_propagated_clock [all_clocks]
 }

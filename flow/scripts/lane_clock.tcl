@@ -2,12 +2,9 @@
 # lane_clock.tcl : top's lclkN registers balanced to the lane's own tree
 # ============================================================================
 
-# Each lane takes its clock straight from its pin, and the top's registers
-# of that lane are delayed behind a buffer chain until their mean arrival
-# equals the lane pin's arrival plus the mean arrival inside the lane, or
-# the lane's pin is delayed where the top's registers are the later, so
-# that paths between them and the lane see one clock. The lane's figure
-# comes from its own clock-tree measurement.
+# Paths between a lane and the top's registers of that lane must see one
+# clock, so the earlier side is delayed behind a buffer chain. The lane's
+# figure comes from its own clock-tree measurement.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -66,14 +63,14 @@ for {set n 0} {$n < 4} {incr n} {
     $lane_pin connect $port_net
     remove_dead_buffers $block
 
-    # Everything else on the port net moves behind the chain.
+    # Loads behind the chain
     set loads {}
     foreach iterm [$port_net getITerms] {
         if {![$iterm isOutputSignal] && $iterm ne $lane_pin} {
             lappend loads $iterm
         }
     }
-    # The chain stands in the south band beside the clock pin.
+    # Chain in the south band
     set units [$block getDbUnitsPerMicron]
     set pin_box [[$block findBTerm lclk$n] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 + 2 * $units}]
@@ -104,18 +101,16 @@ for {set n 0} {$n < 4} {incr n} {
     utl::info FLW 932 [format "lclk%d: lane pin %.1f ps, registers %.1f ps behind %d buffers, target %.1f ps." \
         $n [get_property [get_pins u_lane$n/lclk] arrival_max_rise] [mean_arrival $registers] $stages $target]
 
-    # Where the top's registers come later than the lane's, as behind the
-    # chain up to the north side and behind gates, the lane's pin is
-    # delayed instead, one BUFx4 at a time, and the count that leaves the
-    # two means closest is kept. Each stage also lightens the port net, which
-    # brings the top's registers a little earlier.
+    # Where the top's registers are the later, the lane's pin is delayed
+    # instead, and the stage count that leaves the two means closest is kept.
+    # Each stage also lightens the port net, which brings the top's registers
+    # a little earlier.
     set lane_stages 0
     set lane_feed $port_net
     set gap [expr {[mean_arrival $registers] - [get_property [get_pins u_lane$n/lclk] arrival_max_rise] - $lane_mean}]
     set chain {}
-    # The lane's latest register must stay SOVA_LANE_LATEST ps from the top's
-    # pin (the specification's 560 ps, less a margin, in the top's
-    # configuration).
+    # The lane's latest register must stay within SOVA_LANE_LATEST ps of the
+    # top's pin, the insertion limit less a margin.
     set lane_insertion [dict get $lane_figures insertion]
     set latest [expr {[info exists ::env(SOVA_LANE_LATEST)] ? $::env(SOVA_LANE_LATEST) : 1e9}]
     while {$gap > 10.0 && $lane_stages < 40} {
@@ -136,7 +131,7 @@ for {set n 0} {$n < 4} {incr n} {
         set gap [expr {[mean_arrival $registers] - [get_property [get_pins u_lane$n/lclk] arrival_max_rise] - $lane_mean}]
         set too_late [expr {[get_property [get_pins u_lane$n/lclk] arrival_max_rise] + $lane_insertion > $latest}]
         if {abs($gap) > abs($before) || $too_late} {
-            # one stage too many: the lane goes back to the stage before
+            # Last stage undone
             lassign [lrange $chain end-2 end] buffer net feed
             $lane_pin disconnect
             $lane_pin connect $feed

@@ -2,17 +2,11 @@
 # lane_eco.tcl : slew ECO on the routed lane
 # ============================================================================
 
-# The flow repairs slew on global-route estimates. Its own extraction of the
-# routed lane (6_final.spef) gives the same slews as sign-off's, and shows
-# pins over the Liberty limit at the slow corner on nets whose loads spread
-# over several slices. Each such net is split here: its loads are cut into
-# groups of at most SOVA_ECO_GROUP pins by location, each group is driven by
-# a buffer at its centre, and only the touched nets are routed again. Cells
-# that were there stay where they are.
-#
-# Reads  $RESULTS_DIR/6_final.odb, .sdc and .spef (the routed lane)
-# Writes $SOVA_ECO_DIR/6_1_fill.odb and .sdc, for the flow's final report and
-#        GDS under FLOW_VARIANT=eco
+# The flow repairs slew on global-route estimates, and the routed lane's
+# extraction, which matches sign-off's, showed pins over the limit at SS on
+# nets spread over several slices. Such nets are split into groups by
+# location, each behind a buffer at its centre, and only the touched nets
+# are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -50,7 +44,7 @@ if {[llength $nets] == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Split a list of {x y pin} by location into groups of at most $group pins
+# Load groups by location
 # ----------------------------------------------------------------------------
 
 proc split_groups {items limit} {
@@ -114,8 +108,8 @@ foreach name $nets {
 }
 puts "lane_eco: $n_buf buffers inserted"
 
-# Only the new buffers move: every other cell is locked while they are
-# legalized, and set back to placed after.
+# Every other cell is locked while the new buffers are legalized, so only
+# those move.
 set locked {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $new_insts [$inst getName]] >= 0} { continue }

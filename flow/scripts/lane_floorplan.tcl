@@ -6,8 +6,8 @@ source $::env(SOVA_FLOW_DIR)/scripts/plan.tcl
 
 set block [ord::get_db_block]
 
-# The swap comes after the floorplan, so the outline is sized for scan flops
-# now; dead logic goes first, as the flow would remove it anyway.
+# The scan swap comes after the floorplan, so the outline is sized for scan
+# flops here. Dead logic goes first, since the flow would remove it anyway.
 eliminate_dead_logic
 set cell_area [scan_cell_area $block]
 lassign [lane_outline $cell_area] width height

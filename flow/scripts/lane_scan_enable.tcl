@@ -2,12 +2,10 @@
 # lane_scan_enable.tcl : scan enable buffered per unit and slice
 # ============================================================================
 
-# Repair buffers scan_en as one net over the whole lane, and one of its
-# buffers drove 48 enable pins spread over four slices (0.389 ns of slew at
-# SS against 0.32, lane-signoff-3). Each unit and each slice gets a driver of
-# its own here, and each driver feeds leaf buffers over clusters of nearby
-# pins, so that no branch of the enable leaves its unit. Repair then buffers
-# only the nets above the drivers.
+# Each unit and slice gets a scan_en driver with leaf buffers over nearby
+# pins, because repair buffered scan_en as one net, and one buffer drove 48
+# pins over four slices past the slew limit (run record lane-signoff).
+# Repair then buffers only the nets above the drivers.
 source $::env(SOVA_FLOW_DIR)/scripts/plan.tcl
 
 set db    [ord::get_db]
@@ -21,14 +19,14 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     utl::error FLW 951 "scan_en port missing or unconnected"
 }
 
-# The port's input buffer stays, and the groups hang on its output.
+# Groups behind the port buffer
 set enable [$port getNet]
 set loads [$enable getITerms]
 if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set enable [[[[lindex $loads 0] getInst] findITerm Y] getNet]
 }
 
-# Buffers that placement put on the enable are taken out first.
+# Enable sinks, placement's buffers removed
 proc enable_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -93,7 +91,7 @@ proc buffer_pins {block master name pins parent} {
     return $inst
 }
 
-# Driver per group, leaf buffer per cluster
+# Group drivers and leaf buffers
 set leaves 0
 dict for {group pins} $groups {
     set label [string map {[ _ ] _ . _} $group]

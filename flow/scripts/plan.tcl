@@ -23,7 +23,7 @@ proc um {value} {
 # Scan twins
 # ----------------------------------------------------------------------------
 
-# DFFHQNx1..x3 of any Vt become SDFHx1..x3 of the same Vt.
+# Scan twin, same Vt
 proc scan_twin {master_name} {
     if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
         return SDFHx${drive}_ASAP7_75t_$vt
@@ -31,7 +31,7 @@ proc scan_twin {master_name} {
     return ""
 }
 
-# Standard-cell area with every flop counted as its scan twin
+# Cell area with scan twins
 proc scan_cell_area {block} {
     set db [ord::get_db]
     set area 0.0
@@ -49,7 +49,7 @@ proc scan_cell_area {block} {
     return $area
 }
 
-# Area of hard macros other than the lanes
+# SRAM macro area
 proc sram_area {block} {
     set area 0.0
     foreach inst [$block getInsts] {
@@ -65,9 +65,7 @@ proc sram_area {block} {
 # Outlines
 # ----------------------------------------------------------------------------
 
-# Lane width and height from its cell area. The four lanes span the top's
-# core, so the lane is as wide as a quarter of it less the channels, and the
-# top's height follows from its aspect and utilization.
+# Lane outline from cell area
 proc lane_outline {cell_area} {
     set lane_util  [expr {[plan_get SOVA_LANE_UTILIZATION] / 100.0}]
     set top_util   [expr {[plan_get SOVA_TOP_UTILIZATION] / 100.0}]
@@ -97,7 +95,7 @@ proc lane_outline {cell_area} {
     return [list $width $height]
 }
 
-# Top die from the lane outline and the top's own area
+# Top die outline
 proc top_outline {lane_w lane_h own_area} {
     set top_util [expr {[plan_get SOVA_TOP_UTILIZATION] / 100.0}]
     set channel  [plan_get SOVA_CHANNEL]
@@ -108,7 +106,7 @@ proc top_outline {lane_w lane_h own_area} {
     return [list [expr {$core_w + 2 * $top_edge}] [expr {$core_h + 2 * $top_edge}]]
 }
 
-# Lower-left corner of lane n in the top
+# Lane origin in the top
 proc lane_origin {n lane_w} {
     set x [expr {[plan_get SOVA_TOP_MARGIN] + $n * ($lane_w + [plan_get SOVA_CHANNEL])}]
     return [list $x [plan_get SOVA_SOUTH_BAND]]
@@ -124,7 +122,7 @@ proc set_outline {die_w die_h margin} {
 # Pins
 # ----------------------------------------------------------------------------
 
-# Bus bits in index order, lowest first
+# Bus bits, lowest first
 proc port_bits {block pattern} {
     set names {}
     foreach bterm [$block getBTerms] {
@@ -135,7 +133,7 @@ proc port_bits {block pattern} {
     return [lsort -dictionary $names]
 }
 
-# Spread pins evenly over [lo, hi] along one die edge, on the layer's tracks
+# Pin row along an edge
 proc place_pin_row {names layer side lo hi} {
     set count [llength $names]
     if {$count == 0} {
@@ -149,7 +147,7 @@ proc place_pin_row {names layer side lo hi} {
     }
 }
 
-# One pin at a position along an edge, snapped to the layer's track
+# One pin on a track
 proc place_edge_pin {name layer side position} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -173,7 +171,7 @@ proc place_edge_pin {name layer side position} {
     }
 }
 
-# Offset and pitch of a layer's tracks in x or y
+# Track offset and pitch
 proc track_grid {layer axis} {
     set block [ord::get_db_block]
     set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
@@ -190,7 +188,7 @@ proc track_grid {layer axis} {
 # Utilization
 # ----------------------------------------------------------------------------
 
-# Cells and macros, lanes included, over the core, in percent
+# Core utilization in percent
 proc core_utilization {block} {
     set used 0.0
     foreach inst [$block getInsts] {
@@ -216,9 +214,9 @@ proc lane_insts {block} {
     return [lsort -dictionary $names]
 }
 
-# SRAM rows from the north-east corner of the core, tallest macros first,
-# in name order from west to east. Each macro faces west (R0) and has its own
-# gap of logic in front of its pins; SOVA_SRAM_EAST stays free for the host.
+# SRAM rows from the core's north-east corner, tallest first, in name order
+# from west to east. Each macro faces west (R0) with a gap of logic in front
+# of its pins. SOVA_SRAM_EAST stays free for the host.
 proc sram_slots {block} {
     set core  [$block getCoreArea]
     set east  [expr {[um [$core xMax]] - [plan_get SOVA_SRAM_EAST]}]
@@ -268,7 +266,7 @@ proc sram_west {block} {
 # Clock domain of a cell
 # ----------------------------------------------------------------------------
 
-# Follows the clock pin back through clock gates and buffers to a port.
+# Clock pin back to its port
 proc clock_root {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -322,8 +320,7 @@ proc pins_span {pins} {
                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
 }
 
-# Halves a set of pins along its longer side until each part is small and,
-# with a span limit, compact.
+# Pins halved along the longer side
 proc split_pins {pins size {span 0}} {
     if {[llength $pins] <= $size && ($span == 0 || [llength $pins] < 2 || [pins_span $pins] <= $span)} {
         return [list $pins]

@@ -4,21 +4,20 @@
 
 source $::env(SOVA_FLOW_DIR)/scripts/clock_offsets.tcl
 
-# Tree steps of one level only (SOVA_TREE_TCL)
+# Level tree steps (SOVA_TREE_TCL)
 if {[info exists ::env(SOVA_TREE_TCL)] && $::env(SOVA_TREE_TCL) ne ""} {
     source $::env(SOVA_TREE_TCL)
 }
 
-# The SDC counts port budgets from the mean clock arrival, which exists only
-# now. SDC_FILE is unset at this stage, hence SOVA_SDC_FILE.
+# Port budgets count from the mean clock arrival, which exists only now.
+# SDC_FILE is unset at this stage, so SOVA_SDC_FILE is read.
 set ::clock_tree_built 1
 read_sdc $::env(SOVA_SDC_FILE)
 
-# Ports that meet logic with no buffer between get one, at the top only
-# (SOVA_PORT_BUFFERS). Scan chains are stitched to their ports after the flow
-# buffered the ports, and sign-off found 13 such scan ports at the top
-# (top-signoff-1). In the lane the step buffered the constant configuration
-# outputs into loops and fighting drivers (make-signoff-1).
+# Unbuffered ports get a buffer, at the top only (SOVA_PORT_BUFFERS),
+# because the scan chains are stitched after the flow buffers its ports
+# (run record top-signoff). In the lane this step buffered the constant
+# configuration outputs into loops (run record make-signoff).
 set port_buffer BUFx2_ASAP7_75t_R
 set buffered 0
 set port_bterms [expr {[info exists ::env(SOVA_PORT_BUFFERS)] && $::env(SOVA_PORT_BUFFERS) ?
@@ -47,7 +46,7 @@ foreach bterm $port_bterms {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $tag]
     set other [odb::dbNet_create $block "${tag}_net"]
     if {[$bterm getIoType] eq "INPUT"} {
-        # the port keeps its net; its loads move behind the buffer
+        # Loads moved behind the buffer
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect $other
@@ -55,7 +54,7 @@ foreach bterm $port_bterms {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $other
     } else {
-        # the logic keeps its net; the port moves behind the buffer
+        # Port moved behind the buffer
         $bterm disconnect
         $bterm connect $other
         [$buffer findITerm A] connect $net

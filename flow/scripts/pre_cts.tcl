@@ -1,10 +1,10 @@
 # ============================================================================
-# pre_cts.tcl : SRAM clock pins off the tree before it is built
+# pre_cts.tcl : clock net edits before the tree is built
 # ============================================================================
 
-# The tree builder puts macros on a tree of their own, which clocks them far
-# from the registers that drive their inputs. Each SRAM clock pin is taken
-# off its net here and joined to the register tree after it is built.
+# Each SRAM clock pin is taken off its net until the register tree is
+# built, because the tree builder would give the macros a tree of their own,
+# far from the registers that drive their inputs.
 source $::env(SOVA_FLOW_DIR)/scripts/plan.tcl
 
 set block [ord::get_db_block]
@@ -30,18 +30,15 @@ utl::info FLW 921 "[llength $::sova_sram_clocks] SRAM clock pins held off the tr
 # Clock gate clones
 # ----------------------------------------------------------------------------
 
-# The tree builder puts a gate's registers on a subtree of their own below
-# the gate, so a gate with a thousand registers ends up several levels later
-# than the row gates. Each large gate is cloned, one clone for each cluster
-# of nearby registers, so that every gated subtree stays one level deep.
+# Large gates are cloned, one clone per cluster of nearby registers, so
+# every gated subtree stays one level deep. Otherwise a gate with a thousand
+# registers ends up several levels later than the row gates.
 set cluster_size 24
 
-# A gate's registers may also be spread: at the top, a lane interface's
-# registers stand in a band along the lane's 165 um north edge, and a gate
-# there clocked a leaf 147 um long (131.6 ps of clock slew at TT, sign-off
-# top-signoff-1). With SOVA_GATE_SPAN (um, the top's configuration), a gate
-# whose registers span more than that is cloned too, and no cluster spans
-# more than it.
+# A gate whose registers span more than SOVA_GATE_SPAN um is cloned too,
+# and no cluster spans more. At the top, a gate along a lane's north edge
+# clocked a leaf 147 um long, past the clock slew limit (run record
+# top-signoff).
 set max_span [expr {[info exists ::env(SOVA_GATE_SPAN)] && $::env(SOVA_GATE_SPAN) ne "" ?
                     round($::env(SOVA_GATE_SPAN) * [$block getDbUnitsPerMicron]) : 0}]
 
@@ -90,7 +87,7 @@ foreach gate [$block getInsts] {
         $clone setPlacementStatus PLACED
         incr clones
     }
-    # The original keeps the first cluster and moves to its middle
+    # Original gate on first cluster
     set sum_x 0
     set sum_y 0
     foreach iterm [lindex $clusters 0] {
@@ -108,10 +105,9 @@ if {$clones > 0} {
 }
 utl::info FLW 928 "$cloned clock gates cloned into $clones more, at most $cluster_size registers each."
 
-# Synthesis maps every gate to ICGx1, which at the top took 76 ps into a
-# leaf of 9.6 fF and passed on an edge slow enough to cost the next buffer
-# another 52 ps at SS (top-route-3). With SOVA_GATE_CELL (the top's
-# configuration) every gate and clone gets that cell instead.
+# Every gate and clone gets SOVA_GATE_CELL where it is set, because
+# synthesis's ICGx1 took 76 ps into a 9.6 fF leaf at the top, and its slow
+# edge cost the next buffer another 52 ps (run record top-route).
 if {[info exists ::env(SOVA_GATE_CELL)] && $::env(SOVA_GATE_CELL) ne ""} {
     set gate_master [[ord::get_db] findMaster $::env(SOVA_GATE_CELL)]
     if {$gate_master eq "NULL"} {
@@ -132,16 +128,11 @@ if {[info exists ::env(SOVA_GATE_CELL)] && $::env(SOVA_GATE_CELL) ne ""} {
 # Lane crossings
 # ----------------------------------------------------------------------------
 
-# At the top, each lclkN enters at the south edge, while the lane interface's
-# configuration and tap registers and their clock gates stand north of the
-# lane. Left to the tree builder, leaf clusters mixed both sides, and global
-# routing took each such leaf net round the lane through a channel on M2 and
-# M3 (about 300 um; a clock gate's output then came 430 ps late at FF). The
-# north sinks of each lane clock are put here behind a chain of buffers that
-# runs straight up the channel beside the lane nearest to them, so that the
-# tree builds one tree south and one north, and the crossing is short wires
-# between placed buffers. clock_balance.tcl evens out the two sides after.
-# Set by SOVA_LANE_CROSSING in the top's configuration.
+# North sinks of each lane clock go behind a buffer chain straight up the
+# nearest channel (SOVA_LANE_CROSSING), so the tree builder builds one tree
+# south of the lane and one north. Left to it, leaf clusters mixed both
+# sides, and global routing took their nets about 300 um round the lane.
+# clock_balance.tcl evens out the two sides after.
 if {[$block findInst u_lane0] ne "NULL" && [info exists ::env(SOVA_LANE_CROSSING)] && $::env(SOVA_LANE_CROSSING)} {
     set units [$block getDbUnitsPerMicron]
     set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -149,7 +140,7 @@ if {[$block findInst u_lane0] ne "NULL" && [info exists ::env(SOVA_LANE_CROSSING
     for {set n 0} {$n < 4} {incr n} {
         lappend lane_boxes [[$block findInst u_lane$n] getBBox]
     }
-    # Channel centres in x: between neighbouring lanes
+    # Channel centres in x
     set channels {}
     for {set n 0} {$n < 3} {incr n} {
         lappend channels [expr {([[lindex $lane_boxes $n] xMax] + [[lindex $lane_boxes [expr {$n + 1}]] xMin]) / 2}]
@@ -183,7 +174,7 @@ if {[$block findInst u_lane0] ne "NULL" && [info exists ::env(SOVA_LANE_CROSSING
                 set best $x
             }
         }
-        # Three buffers: south band, middle of the channel, north band
+        # South, middle and north buffers
         set points [list [list $best [expr {[$box yMin] / 2}]] \
                          [list $best [expr {([$box yMin] + [$box yMax]) / 2}]] \
                          [list $best [expr {[$box yMax] + 3 * $units}]]]
@@ -215,10 +206,10 @@ if {[$block findInst u_lane0] ne "NULL" && [info exists ::env(SOVA_LANE_CROSSING
 # Root buffers at clock pins
 # ----------------------------------------------------------------------------
 
-# cclk's pin drove 26 fF of wire to the tree's first buffer, which took 67
-# ps at the pin and left a slow edge that cost that buffer another 52 ps at
-# SS (top-cts-6). Each port named in SOVA_CLOCK_ROOT_PORTS gets a buffer of
-# SOVA_CLOCK_ROOT_CELL beside its pin, and the tree is built behind it.
+# Each port in SOVA_CLOCK_ROOT_PORTS gets a SOVA_CLOCK_ROOT_CELL buffer
+# beside its pin, and the tree is built behind it. cclk's pin alone drove
+# 26 fF of wire, and its slow edge cost the first buffer another 52 ps (run
+# record top-cts).
 if {[info exists ::env(SOVA_CLOCK_ROOT_PORTS)] && $::env(SOVA_CLOCK_ROOT_PORTS) ne ""} {
     set root_master [[ord::get_db] findMaster $::env(SOVA_CLOCK_ROOT_CELL)]
     set core [$block getCoreArea]
@@ -240,7 +231,7 @@ if {[info exists ::env(SOVA_CLOCK_ROOT_PORTS)] && $::env(SOVA_CLOCK_ROOT_PORTS) 
         }
         [$buffer findITerm A] connect $port_net
         [$buffer findITerm Y] connect $net
-        # the nearest point of the core to the pin
+        # Nearest core point to the pin
         set box [$bterm getBBox]
         set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
         set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]

@@ -12,7 +12,7 @@ regexp {([0-9]_[0-9]_[a-z_]+)\.json} $command_line -> stage
 set report [open $::env(REPORTS_DIR)/clocks_$stage.rpt w]
 puts $report [format "%-14s %10s %12s %8s" group "WNS (ps)" "TNS (ps)" failing]
 
-# One group per clock, plus clock gating and path delays
+# Clock, gating and delay groups
 foreach group [lsort [sta::path_group_names]] {
     if {$group eq "unconstrained"} {
         continue

@@ -2,10 +2,9 @@
 # route_eco.tcl : detailed route of an ECO past DRT-1231
 # ============================================================================
 
-# On a routed block the router can stop with DRT-1231 (a pin without an
-# access point) on a net that the ECO did not touch, once its own passes rip
-# that net up beside a new cell. That net's wire is destroyed too and the
-# router runs again, at most eight times.
+# When the router stops with DRT-1231 (a pin without an access point), that
+# net's wire is destroyed too and the router runs again, at most eight times.
+# Its own passes can rip up an untouched net beside a new cell.
 proc route_eco {tag iterations} {
     global router_log
     set block [ord::get_db_block]

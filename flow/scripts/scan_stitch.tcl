@@ -2,14 +2,13 @@
 # scan_stitch.tcl : scan chains by clock domain and location
 # ============================================================================
 
-# Run after global placement. Chains never mix clocks. Synchronizer flops
-# keep SI on their D net and stay out of every chain.
+# Synchronizer flops keep SI on their D net and stay out of every chain.
 
 source $::env(SOVA_FLOW_DIR)/scripts/plan.tcl
 
 set block [ord::get_db_block]
 
-# Registers held firm through global placement are free again.
+# Firm registers set free
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
@@ -66,7 +65,7 @@ proc order_strip {flops band} {
     return $ordered
 }
 
-# Cuts flops into count strips of equal size from west to east.
+# Equal strips, west to east
 proc cut_strips {flops count} {
     set keyed {}
     foreach inst $flops {
@@ -188,7 +187,7 @@ proc qn_net {block inst} {
     return $net
 }
 
-# Links the flops in order from a source net; returns the net at the end.
+# Chain links, last net returned
 proc link_chain {block source flops} {
     set net $source
     foreach inst $flops {
@@ -223,7 +222,7 @@ foreach inst [$block getInsts] {
 
 set lengths {}
 if {[$block getName] eq "sova_lane"} {
-    # Lane: four chains on lclk
+    # Four chains on lclk
     set strips [cut_strips [dict get $domains lclk] 4]
     for {set k 0} {$k < 4} {incr k} {
         set flops [order_by_offset [lindex $strips $k] $band $schedule]
@@ -232,7 +231,7 @@ if {[$block getName] eq "sova_lane"} {
         lappend lengths "lclk/$k [llength $flops]"
     }
 } else {
-    # Top: the lclkN interface registers lead into chain k of lane N
+    # Top registers lead lane chains
     for {set n 0} {$n < 4} {incr n} {
         set flops [expr {[dict exists $domains lclk$n] ? [dict get $domains lclk$n] : {}}]
         set strips [cut_strips $flops 4]

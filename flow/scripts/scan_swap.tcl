@@ -17,9 +17,9 @@ set scan_net [$scan_port getNet]
 # Flops
 # ----------------------------------------------------------------------------
 
-# SDFH has more pins than DFFHQN, so swapMaster refuses it: each flop is
-# rebuilt under its own name. Until the chains are stitched, SI shares the
-# D net, so shift captures as func does and no new path appears.
+# Each flop is rebuilt under its name, because swapMaster refuses SDFH,
+# which has more pins than DFFHQN. SI shares the D net until the chains are
+# stitched, so shift captures as func does and no new path appears.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -63,8 +63,9 @@ foreach inst [$block getInsts] {
 # Clock gates
 # ----------------------------------------------------------------------------
 
-# Inferred gates come with SE tied low; in shift their registers would get
-# no clock, so SE joins scan_en like the gates instanced in the RTL.
+# SE of inferred gates joins scan_en like that of the gates instanced in
+# the RTL, because tied low it would leave their registers without a clock
+# in shift.
 set rejoined 0
 set ties {}
 foreach inst [$block getInsts] {

@@ -1,8 +1,8 @@
 # ============================================================================
-# sdc_check.tcl : an SDC read afresh, in each mode, against the netlist
+# sdc_check.tcl : SDC read afresh against the netlist, per mode
 # ============================================================================
 
-# OpenSTA messages for a constraint that names nothing or the wrong object
+# Messages for unmatched objects
 set ::nothing_ids {STA-0349 STA-0351 STA-0354 STA-0361 STA-0363 STA-0366
                    STA-0440 STA-0453 STA-0471 STA-0472 STA-0473}
 
@@ -18,8 +18,8 @@ proc grep_ids {text ids} {
     return $found
 }
 
-# Misses of one mode: names that match nothing, and every check_setup
-# finding. Mode "flow" reads the SDC as the flow does, scan_en left free.
+# Unmatched names and check_setup findings of one mode. Mode "flow" reads
+# the SDC as the flow does, with scan_en left free.
 proc sdc_misses {sdc mode} {
     if {$mode ne "flow"} {
         set ::SIGNOFF_MODE $mode
@@ -39,8 +39,9 @@ proc sdc_misses {sdc mode} {
     }
 
     # OpenSTA passes no clock through an ICG whose SE is held at 1, so in
-    # shift the registers behind the gates are untimed here; sign-off times
-    # them. Those endpoints are counted apart, every other finding is a miss.
+    # shift the registers behind the gates are untimed here, though sign-off
+    # times them. Those endpoints are counted apart, and every other finding
+    # is a miss.
     set section ""
     set held 0
     set shown 0
@@ -71,8 +72,7 @@ proc sdc_misses {sdc mode} {
     return $misses
 }
 
-# Whether an endpoint is a register or macro clocked straight from an ICG,
-# or the enable of an ICG, whose data then comes from such registers
+# Endpoints behind held gates
 proc behind_held_gate {pin} {
     set block [ord::get_db_block]
     # odb keeps the brackets of a flattened name escaped
@@ -98,7 +98,7 @@ proc behind_held_gate {pin} {
     return 0
 }
 
-# Crossings between clocks without a bound, and bounds that time nothing
+# Unbounded crossings, idle bounds
 proc crossing_misses {} {
     set misses {}
     foreach from [all_clocks] {
@@ -114,7 +114,7 @@ proc crossing_misses {} {
         }
     }
 
-    # Each set_max_delay as OpenSTA holds it, probed for a path it bounds
+    # Each bound probed for paths
     close [file tempfile path]
     write_sdc -no_timestamp $path
     set handle [open $path]

@@ -3,19 +3,10 @@
 # ============================================================================
 
 # Global-route parasitics put the long scan-input wires and the lane
-# crossings slower than extraction does, so hold that the flow had repaired to
-# 15 ps came out 22.6 ps short at sign-off, and slews on the tap FIFO's read
-# side came out over the limit (top-signoff-3). The routed top is extracted
-# here as sign-off extracts it, the SDC is read again so that port budgets
-# count from the final tree, and only what misses is repaired. Cells that
-# were there stay where they are, new and resized cells are legalized, and
-# only the nets whose pins changed or moved are routed again.
-#
-# Reads  $RESULTS_DIR/6_final.odb (the routed top) for the extraction, and
-#        $SOVA_ECO_DB (that database after the clock step, clock_eco.tcl)
-#        for the repair
-# Writes $SOVA_ECO_DIR/6_1_fill.odb and .sdc, for the flow's final report and
-#        GDS under FLOW_VARIANT=eco
+# crossings slower than extraction does, so hold and slew that the flow had
+# repaired came out short at sign-off (run record top-signoff). The routed
+# top is extracted here as sign-off extracts it, and only what misses is
+# repaired.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -35,14 +26,13 @@ file mkdir $out_dir
 # Extraction
 # ----------------------------------------------------------------------------
 
-# The extractor rewrites the wires it reads in the session's database, and
-# the detailed router then read the unchanged block as 28,655 violations a
-# tenth of the way into its first pass, against 51 without the extraction
-# (top-eco probes). So the block is extracted in a session of its own
-# (SOVA_ECO_STEP=extract), and the repair session reads the SPEF.
+# The block is extracted in a session of its own (SOVA_ECO_STEP=extract),
+# and the repair session reads the SPEF. The extractor rewrites the wires it
+# reads in the session's database, which the detailed router then read as
+# thousands of violations (run record top-eco).
 proc extract_block {spef} {
-    # The cut resistances of the platform's RC settings, in ohms, set on
-    # the technology's layers, which is where the extractor reads them
+    # Platform cut resistances, in ohms, go on the technology's layers, where
+    # the extractor reads them
     foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
@@ -128,12 +118,10 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Clock pins of registers and macros slower than SOVA_ECO_CLOCK_SLEW ps at
-# the slow corner get a larger driver, one size a round. Sign-off limits
-# clock slew at the typical corner, where a bank's leaf with its SRAM's clock
-# pin read 79.4 ps for 96.0 ps here (top-signoff-3).
-# Sizes are looked up without the threshold voltage, which a larger driver
-# keeps, since the clock step may have changed it.
+# Clock pins slower than SOVA_ECO_CLOCK_SLEW ps at SS get a larger driver,
+# one size a round. Sign-off limits clock slew at TT, where a bank's SRAM
+# leaf read 79.4 ps against 96.0 ps here (run record top-signoff). Sizes
+# are looked up without the Vt, which the clock step may have changed.
 set clock_sizes {BUFx4 BUFx8 BUFx12 BUFx16f}
 for {set round 1} {$round <= 3} {incr round} {
     set drivers {}
@@ -166,8 +154,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 }
 
-# Slew and capacitance first, then setup, then hold, each with the margins of
-# the flow's own repair steps
+# Slew, setup, then hold repair
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(SOVA_ECO_HOLD_MARGIN)

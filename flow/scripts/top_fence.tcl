@@ -2,13 +2,11 @@
 # top_fence.tcl : interface cclk and hclk registers in the core
 # ============================================================================
 
-# The cclk tree must stay within 350 ps, which a tree spanning the die does
-# not meet. The core's own cells gather round its SRAMs unaided, but the
-# lane interfaces' cclk and hclk registers were placed beside their lanes, so
-# those are set in a block at the west end of the core, firm while global
-# placement pulls their logic after them, and free again for legalization.
-# A region did the same job but stopped the timing-driven placer
-# (RSZ-2008) and left the legalizer unable to fill the SRAM gaps (DPL-0017).
+# The lane interfaces' cclk and hclk registers are set in a block at the
+# west end of the core and held firm through global placement, because
+# beside their lanes they spread the cclk tree over the die, past its
+# insertion limit. A region stopped the timing-driven placer (RSZ-2008) and
+# left the legalizer unable to fill the SRAM gaps (DPL-0017).
 source $::env(SOVA_FLOW_DIR)/scripts/plan.tcl
 
 set block [ord::get_db_block]
@@ -33,12 +31,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each tap FIFO's read multiplexer joins its reader. Left to the placer it
-# stood beside the storage at the lane, and the read went from rd_bin in the
-# core to lane 0's storage and back, about 800 um in one cclk cycle (-5.8 ps
-# at SS in make-signoff-1). Here the long wires are the storage outputs,
-# which cross from lclkN under the crossing bound and settle before the
-# synchronized write pointer lets the reader use them.
+# Each tap FIFO's read multiplexer joins its reader, because beside the
+# storage the read ran about 800 um in one cclk cycle (run record
+# make-signoff). The long wires are then the storage outputs, which cross
+# from lclkN under the crossing bound and settle before the synchronized
+# write pointer lets the reader use them.
 proc read_cone {iterm cone} {
     upvar $cone cells
     set net [$iterm getNet]
@@ -73,7 +70,7 @@ if {[dict size $readers] == 0 || [dict size $readers] > 400 * [llength [lane_ins
     utl::error FLW 936 "tap FIFO read cones: [dict size $readers] cells"
 }
 
-# Rows of 20 cells, 24 sites apart, every second placement row
+# Block rows of 20 cells
 set units [$block getDbUnitsPerMicron]
 set index 0
 foreach inst [concat [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] \
@@ -87,11 +84,10 @@ foreach inst [concat [lsort -command {apply {{a b} {string compare [$a getName] 
 utl::info FLW 937 [format "%d lane-interface registers on cclk and hclk and %d read cells set firm from %.1f %.1f um." \
     [llength $members] [dict size $readers] $x0 $y0]
 
-# The same interfaces' lclkN registers followed them east, and lane 0's
-# tree then spanned the die (827 ps from the pin). The tap FIFO's write side,
-# the channel's lane side and the reset delay of each lane are set in a band
-# along the lane's north edge, where the plan puts them; the sample and LLR
-# registers find their ports unaided.
+# Each lane's tap FIFO write side, channel lane side and reset delay are
+# set in a band along its north edge, because they followed the core east
+# and lane 0's tree then spanned the die. The sample and LLR registers find
+# their ports unaided.
 foreach lane [lane_insts $block] {
     set n [string index $lane end]
     set box [[$block findInst $lane] getBBox]

@@ -10,7 +10,7 @@ if {$lane eq "NULL"} {
     utl::error FLW 920 "The lane abstract is not loaded."
 }
 
-# The lanes fix the width; the height gives the utilization, counted with
+# The lanes fix the width, and the height gives the utilization. It counts
 # the scan flops that the swap brings after the floorplan.
 eliminate_dead_logic
 set lane_w [um [$lane getWidth]]

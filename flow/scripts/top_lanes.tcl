@@ -66,7 +66,7 @@ proc path_length {path} {
     return $length
 }
 
-# Segments of a path that cut into any of the boxes
+# Path segments hitting boxes
 proc path_hits {path boxes} {
     set count 0
     foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
@@ -82,8 +82,7 @@ proc path_hits {path boxes} {
     return $count
 }
 
-# The shortest of the two L paths and the paths up each channel that
-# cross no lane, preferring those that cross no SRAM
+# Shortest clear path
 proc clear_path {from to lanes srams channels} {
     lassign $from x1 y1
     lassign $to x2 y2
@@ -118,9 +117,9 @@ proc point_along {path distance} {
 }
 
 
-# Buffers spread evenly along a path, at most STEP apart, the first at its
-# start, each feeding the next; returns the first buffer, the last one's
-# output net and the count. Names are PREFIX_N and PREFIX_net_N.
+# Buffers at most STEP apart along a path, the first at its start. Returns
+# the first buffer, the last output net and the count. Names are PREFIX_N
+# and PREFIX_net_N.
 proc buffer_path {block master path step prefix} {
     upvar #0 ::sova_hop_count count
     if {![info exists count]} {

@@ -10,13 +10,13 @@ if {[llength $lanes] != 4} {
     utl::error FLW 921 "Expected four lanes, found [llength $lanes]."
 }
 
-# Lane 0 at the west; the outline already sits on the lane's track grid.
+# Lane 0 at the west. The outline already sits on the lane's track grid.
 set lane_w [um [[[$block findInst [lindex $lanes 0]] getMaster] getWidth]]
 foreach name $lanes n {0 1 2 3} {
     place_macro -macro_name $name -location [lane_origin $n $lane_w] -orientation R0 -exact
 }
 
-# SRAMs snap to the tracks of their M4 pins.
+# SRAMs on M4 pin tracks
 foreach slot [sram_slots $block] {
     lassign $slot name x y orient
     place_macro -macro_name $name -location [list $x $y] -orientation $orient

@@ -15,7 +15,7 @@ set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
                $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 
 # ----------------------------------------------------------------------------
-# Standard cells; the M7 straps are the top's supply pins
+# Standard cells, M7 straps as supply pins
 # ----------------------------------------------------------------------------
 
 define_pdn_grid -name core -voltage_domains CORE -pins M7
@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_pitch
 
 # ----------------------------------------------------------------------------
-# SRAMs: M4 supply pins under the M5 straps
+# SRAMs, M4 pins under M5 straps
 # ----------------------------------------------------------------------------
 
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} \
@@ -38,12 +38,12 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # ----------------------------------------------------------------------------
-# Lanes: M6 supply pins under the M7 straps
+# Lanes, M6 pins under M7 straps
 # ----------------------------------------------------------------------------
 
-# The core grid stops at this halo. It is half a row deep north and south,
-# less than the rows' halo, so that the M5 straps reach the VSS rail at the
-# rows' edge: with the rows' halo that rail had no via along the lanes.
+# The core grid stops at this halo, half a row deep north and south, so
+# that the M5 straps reach the VSS rail at the rows' edge. With the rows'
+# halo that rail had no via along the lanes.
 set lane_halo [list $::env(MACRO_ROWS_HALO_X) 0.27 $::env(MACRO_ROWS_HALO_X) 0.27]
 define_pdn_grid -name lane -macro -cells sova_lane -voltage_domains CORE -halo $lane_halo
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch $v6_pitch

@@ -1,5 +1,5 @@
 # ============================================================================
-# top_pins.tcl : top pins by side, each lane's under and over its lane
+# top_pins.tcl : top pins by edge, lane pins at their lanes
 # ============================================================================
 
 source $::env(SOVA_FLOW_DIR)/scripts/plan.tcl
@@ -10,14 +10,14 @@ set lane_w [um [$lane getWidth]]
 set lane_h [um [$lane getHeight]]
 set core   [$block getCoreArea]
 
-# Centre of a lane pin, from the lane's west edge
+# Lane pin centre
 proc lane_pin_x {lane name} {
     set box [[$lane findMTerm $name] getBBox]
     return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
 # ----------------------------------------------------------------------------
-# Lanes: each top pin straight below or above the lane pin it serves
+# Lanes, each pin in line with its lane pin
 # ----------------------------------------------------------------------------
 
 foreach n {0 1 2 3} {
@@ -58,7 +58,7 @@ place_edge_pin scan_en M5 south $channel_mid
 set fec [concat [port_bits $block fec_dec*] fec_valid]
 place_pin_row $fec M5 north [sram_west $block] [um [$core xMax]]
 
-# Clocks, resets, AHB and core chains beside the strip
+# Clocks, resets, AHB, core chains
 set east {}
 foreach pattern {scan_host* hrst_n hclk ahb_h* ahb_irq cclk crst_n scan_core*} {
     lappend east {*}[port_bits $block $pattern]

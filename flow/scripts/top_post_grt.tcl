@@ -2,10 +2,9 @@
 # top_post_grt.tcl : slew repair after the timing repair
 # ============================================================================
 
-# The flow's timing repair at global route removes buffers that its slew
-# repair had put on long nets: the tap FIFO's read data crossed 389 um from
-# one BUFx24 and reached 0.69 ns of slew there (top-route-3). Slew is
-# repaired once more here, and the placement legalized after it.
+# Slew is repaired once more and the placement legalized, because the
+# flow's timing repair at global route removes buffers that its slew repair
+# put on long nets (run record top-route).
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 

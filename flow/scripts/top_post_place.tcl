@@ -14,22 +14,17 @@ set group_span  [expr {round(100.0 * $units)}]
 # Nets that pass a lane
 # ----------------------------------------------------------------------------
 
-# No top buffer can stand on a lane, and a net whose loads stand on the far
-# side of a lane from its driver runs round it: each lane's reset runs from
-# its synchronizer below the lane to the interface registers above it and to
-# the host's synchronizer in the core, and placement's repair had left one
-# stretch of it unbuffered round lane 0 (0.395 ns of slew at SS against 0.32
-# on make-signoff-1). After legalization, such a net's repair buffers are
-# taken out, and each group of its loads within 100 um that no L path reaches
-# clear of the lanes, and each other group more than 80 um away, gets a chain
-# of BUFx12 every 80 um along a clear path. Later repair buffers the rest.
-# A chain for all the far loads together, led to their centre, cost lane 0's
-# reset 300 ps on its way to the host.
+# No top buffer can stand on a lane, so a net with loads on the far side of
+# a lane runs round it, and placement's repair left such stretches
+# unbuffered (run record make-signoff). After legalization such a net's
+# repair buffers are taken out, and each far group of loads gets a chain of
+# BUFx12 every 80 um along a clear path. One chain for all the far loads
+# together cost lane 0's reset 300 ps on its way to the host.
 proc is_repair_buffer {inst} {
     return [expr {[regexp {^place[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
 }
 
-# Loads of a net through placement's repair buffers
+# Loads through repair buffers
 proc tree_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -101,7 +96,7 @@ foreach name $names {
         continue
     }
 
-    # Loads back on the net itself, far groups behind chains of their own
+    # Far groups behind chains
     remove_tree $net
     foreach iterm $loads {
         if {[$iterm getNet] ne $net} {

@@ -4,14 +4,10 @@
 
 source $::env(SOVA_FLOW_DIR)/scripts/scan_stitch.tcl
 
-# Each chain of lane N starts and ends below the lane, while all but 19 of
-# the top's lclkN registers stand north of it, so every such chain passes
-# the lane twice in any order. Left to routing, those links ran unbuffered
-# on M3 in the die margin beside lane 0 or lane 3, or up a channel, for up
-# to 186 um, and missed the 320 ps slew limit at SS (top-route-4,
-# make-signoff-1). Every scan link longer than SOVA_SCAN_SPAN gets buffers
-# spread evenly along a path that keeps off the lanes and passes them
-# through a channel.
+# Every scan link longer than SOVA_SCAN_SPAN gets buffers along a path that
+# keeps off the lanes, because each lane chain passes its lane twice, and
+# those links ran unbuffered past the slew limit (run records top-route and
+# make-signoff).
 source $::env(SOVA_FLOW_DIR)/scripts/top_lanes.tcl
 set limit  [expr {round([plan_get SOVA_SCAN_SPAN] * $units)}]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]

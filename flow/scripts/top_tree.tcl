@@ -2,34 +2,18 @@
 # top_tree.tcl : cclk's SRAM clock pins and gated subtrees
 # ============================================================================
 
-# Each SRAM clock pin loads 25 fF, and clock_offsets.tcl joins it to a net
-# of the tree after its drivers were sized. On top-cts-11 each bank's rclk,
-# moved up below its gate, gave the buffer there a 61 to 66 ps edge at SS,
-# and bank 1's wclk, 18 um north of its forwarding registers, gave them up
-# to 75.8 ps (72.4 ps at TT once routed, top-route-4): the latest sinks of
-# cclk. Each pin now gets a buffer beside it, fed from the net above its
-# driver, so that it keeps its depth in the tree and the net it shared keeps
-# the load it was sized for.
-#
-# A bank's SRAM clock pins lie behind the bank's clock gate, and there that
-# buffer cost 42 ps at SS (BUFx8 into the pin's 25 fF): make-signoff-2 read
-# bank 6's rclk at 323.7 ps, whose group (hist_read) is planned 30 ps early,
-# and its wclk at 353.9 ps, one buffer level lower, against 271.8 to
-# 344.7 ps for every register; those two set cclk's 82.0 ps of skew. A pin
-# behind a gate now gets a clone of that gate of its own instead, fed as the
-# gate is, beside the pin: one stage after the gate's clock input, as early
-# as a gated pin can be.
-#
-# The clone of an ICGx4 into the pin's 25 fF cost 52 ps at SS, and bank 7's
-# rclk read 342.4 ps in make-signoff-3, 372.4 ps less its offset. The clones
-# are now SOVA_SRAM_GATE_CELL (the SLVT ICGx4), which with the lift below
-# took the latest rclk from 376.5 to 353.1 ps less offset at the tree stage
-# (runs/top-cts.rst, top-cts-12).
+# Each SRAM clock pin (25 fF) gets a buffer beside it, fed from the net
+# above its driver, so it keeps its depth in the tree and the shared net
+# keeps the load it was sized for. Left on the shared net, the pins were the
+# latest sinks of cclk. A pin behind a bank's clock gate gets a clone of
+# that gate instead, since a buffer there set cclk's skew. The clones are
+# SOVA_SRAM_GATE_CELL, because an ICGx4 into the pin cost 52 ps at SS (run
+# record top-cts).
 set block [ord::get_db_block]
 set pin_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set clone_master [[ord::get_db] findMaster $::env(SOVA_SRAM_GATE_CELL)]
 
-# cclk's nets, from its pin through buffers and clock gates
+# cclk tree nets
 set tree {}
 set pending [list [[$block findBTerm cclk] getNet]]
 while {[llength $pending] > 0} {
@@ -68,7 +52,7 @@ foreach net $tree {
     dict set drivers [$net getName] $driver
 }
 
-# The clock gate above a net, through buffers, or ""
+# Gate above a net
 proc gate_above {net drivers} {
     while {1} {
         set driver [dict get $drivers [$net getName]]
@@ -89,7 +73,7 @@ proc gate_above {net drivers} {
     }
 }
 
-# Buffer or gate clone beside each pin
+# Buffer or clone per pin
 set count 0
 set gated 0
 set emptied {}
@@ -123,7 +107,7 @@ foreach entry $macro_pins {
     $iterm disconnect
     $iterm connect $leaf
 
-    # just outside the macro edge nearest the pin
+    # Outside the nearest macro edge
     lassign [$iterm getAvgXY] found x y
     set box [[$iterm getInst] getBBox]
     set width [[$buffer getMaster] getWidth]
@@ -162,27 +146,19 @@ utl::info FLW 960 "cclk: $count SRAM clock pins on a driver of their own ($gated
 # Gated subtrees lifted
 # ----------------------------------------------------------------------------
 
-# The tree builder hangs each clock gate on a leaf net and builds the gate's
-# own subtree below it, two buffer levels deep at the banks, so the banks'
-# forwarding registers came last: 362.4 ps in make-signoff-3 against a free
-# register mean near 285 ps. Each round, every gate of a clock in
-# SOVA_LIFT_CLOCKS whose latest sink (arrival less planned offset) lies more
-# than SOVA_LIFT_MARGIN ps after the mean of the free registers moves its
-# clock input one level up the tree. A gate whose earliest sink then lies
-# more than SOVA_LIFT_FLOOR ps before that mean gets a BUFx4 beside it on the
-# new net, and of the three states (where it was, lifted, padded) the one
-# whose sinks lie least outside that window stays. A gate is padded once at
-# most, and a padded gate that comes out late again is lifted past its pad. At the tree stage this took cclk from 379.4
-# to 352.9 ps of insertion and from 95.1 to 60.6 ps of skew (top-cts-12).
-# The balancing of early leaves (clock_balance.tcl) has already run, and
-# only delays, so it cannot take back a late gated subtree. A leaf that it
-# delayed toward the mean of that time, and that now lies more than the
-# margin after the free registers' mean, loses the last buffer of its chain.
+# The tree builder hangs each gate's subtree below a leaf net, so the
+# banks' forwarding registers came last. Each round, a gate of a clock in
+# SOVA_LIFT_CLOCKS whose latest sink lies more than SOVA_LIFT_MARGIN ps
+# after the free registers' mean moves one level up the tree. A gate that
+# then comes more than SOVA_LIFT_FLOOR ps early gets a BUFx4 pad, and of the
+# three states the one nearest the window stays (run record top-cts). The
+# leaf balancing has already run and only delays, so a leaf it delayed
+# toward the old mean that now lies late loses its last buffer.
 set lift_margin [expr {double($::env(SOVA_LIFT_MARGIN))}]
 set lift_floor  [expr {double($::env(SOVA_LIFT_FLOOR))}]
 set pad_master  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
-# Sinks below a net, through buffers and clock gates
+# Sinks below a net
 proc sinks_below {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -203,7 +179,7 @@ proc sinks_below {net} {
     return $found
 }
 
-# Planned offset of a clock pin from the skew schedule, 0 outside it
+# Planned offset of a pin
 proc planned_offset {name schedule} {
     foreach record $schedule {
         foreach pattern [dict get $record pins] {
@@ -215,7 +191,7 @@ proc planned_offset {name schedule} {
     return 0.0
 }
 
-# Earliest and latest arrival less planned offset below a gate
+# Arrival span below a gate
 proc gate_span {gate origin schedule} {
     set times {}
     foreach iterm [sinks_below [[$gate findITerm GCLK] getNet]] {
@@ -232,7 +208,7 @@ proc gate_span {gate origin schedule} {
     return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# How far a gate's sinks lie outside the window around the mean
+# Gate distance from the window
 proc lift_cost {span mean} {
     upvar lift_margin margin lift_floor floor
     lassign $span earliest latest
@@ -263,7 +239,7 @@ foreach clock_name $::env(SOVA_LIFT_CLOCKS) {
         estimate_parasitics -placement
         set origin [get_property [lindex [get_property $clock sources] 0] arrival_max_rise]
 
-        # mean of the registers outside the schedule's groups
+        # Mean of unscheduled registers
         set free {}
         foreach pin [all_registers -rise_clock $clock -clock_pins] {
             set name [get_full_name $pin]
@@ -300,7 +276,7 @@ foreach clock_name $::env(SOVA_LIFT_CLOCKS) {
             $clock_pin connect [[$driver findITerm A] getNet]
             lappend lifted [list $gate $net [lift_cost $span $mean]]
 
-            # a pad of an earlier round left without its gate
+            # Orphaned pad of an earlier round
             if {[string match lift_pad_* [$driver getName]]} {
                 [$driver findITerm A] disconnect
                 [$driver findITerm Y] disconnect
@@ -310,8 +286,7 @@ foreach clock_name $::env(SOVA_LIFT_CLOCKS) {
             }
         }
 
-        # Leaves that the balancing delayed toward an earlier, later mean
-        # lose the last buffer of their chain.
+        # Over-delayed leaves trimmed
         set trimmed 0
         foreach inst [$block getInsts] {
             if {![string match balance_${clock_name}_* [$inst getName]]} {
@@ -346,8 +321,7 @@ foreach clock_name $::env(SOVA_LIFT_CLOCKS) {
             incr trimmed
         }
 
-        # A lift that overshoots gets a pad; of the gate where it was, lifted
-        # and padded, the one nearest the window stays.
+        # Pads for overshooting lifts
         estimate_parasitics -placement
         set padded {}
         foreach entry $lifted {

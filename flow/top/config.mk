@@ -17,7 +17,7 @@ export VERILOG_FILES := $(filter-out $(SOVA_ROOT)/rtl/lane/%,$(VERILOG_FILES))
 # Macros
 # ----------------------------------------------------------------------------
 
-# The lane's views come from its placed database (make lane-abstract).
+# Lane views (make lane-abstract)
 SOVA_LANE_VIEWS ?= $(SOVA_ROOT)/build/flow/sova_lane/abstract
 SOVA_SRAM_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                    $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -44,23 +44,20 @@ export POST_FLOORPLAN_TCL  := $(SOVA_FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL := $(SOVA_FLOW_DIR)/scripts/top_macros.tcl
 export PDN_TCL             := $(SOVA_FLOW_DIR)/scripts/top_pdn.tcl
 
-# The lane interfaces' cclk and hclk registers are set in the core before
-# global placement.
+# Interface registers in the core
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL := $(SOVA_FLOW_DIR)/scripts/top_fence.tcl
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
-# The chains are stitched as in the lane, then every scan link longer than
-# SOVA_SCAN_SPAN um gets buffers along a path through a channel, since no
-# top buffer can stand on a lane (top-route-4 and make-signoff-1 missed the
-# data slew limit on links of lane 0's chains).
+# Scan links longer than SOVA_SCAN_SPAN um get buffers along a path through
+# a channel, since no top buffer can stand on a lane (run records top-route
+# and make-signoff).
 export POST_GLOBAL_PLACE_TCL := $(SOVA_FLOW_DIR)/scripts/top_scan.tcl
 export SOVA_SCAN_SPAN        := 60
 
-# Other nets with loads across a lane get the same buffers once placement is
-# legal, before the flow's own post-placement step.
+# Nets across lanes buffered
 export POST_DETAIL_PLACE_TCL := $(SOVA_FLOW_DIR)/scripts/top_post_place.tcl
 
 # ----------------------------------------------------------------------------
@@ -73,33 +70,28 @@ export MAX_ROUTING_LAYER := M7
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tree builder's own balancing against the lane's insertion delay built
-# chains of twenty buffers on every lclkN branch and the lane pin alike, so it
-# is left out, and lane_clock.tcl balances the lane's registers after the
-# tree (the lane's reference arrival comes from its clock-tree measurement).
+# The tree builder's balancing against the lane's insertion delay is left
+# out, since it built chains of twenty buffers on every lclkN branch.
+# lane_clock.tcl balances the lane's registers after the tree instead.
 export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# North sinks of each lclkN behind a buffer chain up the nearest channel, and
-# early leaf nets delayed toward each clock's mean (runs/top-cts.rst,
-# top-cts-4).
+# Lane crossings and early leaves (run record top-cts)
 export SOVA_LANE_CROSSING  := 1
 export SOVA_BALANCE_LEAVES := 1
 
-# Clock gates whose registers spread along a lane's north edge are cloned so
-# that no gated leaf spans more than 40 um (top-signoff-1: a 147 um leaf
-# broke the clock slew limit). Every gate is then sized up from synthesis's
-# ICGx1 (top-route-3: 76 ps in the gate, 52 ps in the buffer after it).
+# No gated leaf spans more than 40 um, because a 147 um leaf broke the
+# clock slew limit (run record top-signoff). Every gate is sized up from
+# synthesis's ICGx1, which was slow into its leaf (run record top-route).
 export SOVA_GATE_SPAN := 40
 export SOVA_GATE_CELL := ICGx4_ASAP7_75t_L
 
-# After the tree: buffers with an edge slower than 40 ps at SS are sized up;
-# leaves are balanced to within 10 ps of their target (with 15, cclk's skew
-# was 81.3 ps at the tree stage of make-signoff-2's first top), which for the lane
-# clocks is the latest leaf; the lane's pin is delayed to the top's
-# registers as long as its latest register stays within 550 ps of the pin
-# (the specification's 560 less 10). cclk's tree starts at a BUFx16f beside
-# its pin (runs/top-cts.rst, top-cts-7 to top-cts-10).
+# Clock buffers slower than 40 ps at SS are sized up after the tree. Leaves
+# are balanced to within 10 ps of their target, because a 15 ps window left
+# cclk's skew at 81.3 ps. For the lane clocks the target is the latest leaf,
+# and the lane's pin is delayed while its latest register stays within
+# 550 ps of the pin, 10 ps inside the insertion limit. cclk's tree starts at
+# a BUFx16f beside its pin (run record top-cts).
 export SOVA_CLOCK_DRIVER_SLEW := 40
 export SOVA_BALANCE_WINDOW    := 10
 export SOVA_BALANCE_TO_LATEST := lclk0 lclk1 lclk2 lclk3
@@ -107,36 +99,34 @@ export SOVA_LANE_LATEST       := 550
 export SOVA_CLOCK_ROOT_PORTS  := cclk
 export SOVA_CLOCK_ROOT_CELL   := BUFx16f_ASAP7_75t_L
 
-# Clock wires are estimated as M7 before routing: M5's figures put the
-# routed arrivals 32 to 64 ps early, the north side most (top-cts-11).
+# Clock wires are estimated as M7 before routing, because M5's figures put
+# the routed arrivals 32 to 64 ps early (run record top-cts).
 export SOVA_CLOCK_WIRE_LAYER  := M7
 
-# Each SRAM clock pin of cclk gets a buffer of its own after the offsets, so
-# that its 25 fF no longer slows the bank's gated subtree (top-cts-11: cclk
-# insertion 364.1 to 345.8 ps, skew 81.3 to 76.6 ps, bank 1 leaf 67.8 to
-# 19.1 ps at TT, at the tree stage).
+# Each cclk SRAM clock pin gets a buffer after the offsets, so that its
+# 25 fF no longer slows the bank's gated subtree (run record top-cts).
 export SOVA_TREE_TCL := $(SOVA_FLOW_DIR)/scripts/top_tree.tcl
 
-# A clone of the gate on a bank's SRAM clock pin is an SLVT ICGx4, and
-# cclk's gates are lifted up the tree until their latest sink is within
-# 20 ps of the free registers' mean, a BUFx4 taking back a level that
-# overshoots by more than 30 ps (runs/top-cts.rst, top-cts-12).
+# Gate clones on SRAM clock pins are SLVT. cclk's gates are lifted up the
+# tree until their latest sink is within 20 ps of the free registers' mean,
+# and a lift that overshoots by more than 30 ps gets a BUFx4 (run record
+# top-cts).
 export SOVA_SRAM_GATE_CELL := ICGx4_ASAP7_75t_SL
 export SOVA_LIFT_CLOCKS    := cclk
 export SOVA_LIFT_MARGIN    := 20
 export SOVA_LIFT_FLOOR     := 30
 
-# top-signoff-1 read hold 2 ps short on seven SRAM write-enable pins after
-# repair to 6 ps, and data slew up to 0.53 ns on nets that global-route
-# estimates had within the limit: the top repairs with wider margins.
+# The top repairs with wider margins, because hold repaired to 6 ps and
+# slew within the limit on global-route estimates both came out short at
+# sign-off (run record top-signoff).
 export HOLD_SLACK_MARGIN := 15
 
-# Every port that meets logic gets a buffer after the tree, and buffers that
-# slew repair adds stay through timing repair, which is followed by a last
-# slew repair. Input hold is repaired against the port budgets as sign-off
-# reads them; what global-route wires hide is the ECO's (top-eco), on
-# extracted wires. The flow's former 30 ps tightening of every early input
-# delay set 14 to 15% of the top's hold-buffer area (runs/hold-buffers.rst).
+# Every port that meets logic gets a buffer after the tree. Buffers that
+# slew repair adds stay through timing repair, and a last slew repair
+# follows. Input hold is repaired against the port budgets as sign-off reads
+# them, and the ECO repairs what global-route wires hide (run record
+# top-eco). Early input delays are not tightened, because a 30 ps tightening
+# set 14 to 15% of the top's hold-buffer area (run record hold-buffers).
 
 # Early derate of the lane's view in the flow, 0.03 below the SDC's 0.95,
 # since the view's output delays read up to 6.5 ps later than flat timing at
