@@ -708,6 +708,14 @@ run's record, from 15:28 beside the top's own checks.
 
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS sova_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 3595 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sova_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run first stopped at 20:49 with ``OSError: [Errno 28] No
+space left on device``, when the build disk filled. Old build folders were
+removed, and the run was started again at 21:39 and passed at 22:39. Its
+two mutant proofs were ended by the OOM killer as in the sign-off run.
    PASS  drc          3 of 3 items passed, 3490 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS sova_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -823,12 +831,20 @@ Release bars
 worktrees of later commits whose design, flow and constraint files equal
 6d9eed0's: the lane's at commit a01a063 from 19:53 to 20:24, beside the
 top's own checks, and the top's at commit 2a4f526, which holds this run's
-record and the emptied pending list, from 20:33.
+record and the emptied pending list, from 21:39.
 
 .. code-block:: text
 
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS sova_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 3595 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sova_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run first stopped at 20:49 with ``OSError: [Errno 28] No
+space left on device``, when the build disk filled. Old build folders were
+removed, and the run was started again at 21:39 and passed at 22:39. Its
+two mutant proofs were ended by the OOM killer as in the sign-off run.
 
 Stage times
 -----------
