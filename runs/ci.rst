@@ -93,3 +93,25 @@ With the whole machine free, the top's mutant proof ran to its end, and
 were stopped. The RTL stream (1,531 s) therefore sets the length of CI, and
 the flow stream ended after 1,068 s. Available memory fell to 4 GB while the
 top's proof held 28 GB. CI takes about 25 minutes, against the aim of 20.
+
+ci-parallel-3
+=============
+
+``.ci/run`` on a fresh clone of commit e0f8afb with an empty HOME, from
+22:36 to 22:59, beside the last 3 minutes of the top's release run. Every
+part passed in 1,376 s. The interface harness printed its listed miss
+(review finding T1) and passed:
+
+.. code-block:: text
+
+   MISS run_tb_tap_fifo_read_reset_hold, finding T1: tb_tap_fifo read_reset_hold checks 12 failures 12
+   ci: check-rtl-top    passed                        958 s
+   ci: check-rtl-lane   passed                        418 s
+   ci: bench            passed                        143 s
+   ci: reset-test       passed                        177 s
+   ci: flow-ci          passed                        480 s
+   ci: early            passed                        408 s
+   ci: 13 passed, 0 failed
+
+The RTL stream (1,376 s) again sets the length of CI, about 23 minutes
+against the aim of 20.

@@ -30,12 +30,15 @@ folder (open item below). The RTL is frozen at commit c9c5a29.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section. It rests on make-signoff-5
+Release 1.1 is commit ca1b3fd. It rests on make-signoff-5
 (`make signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record` at commit 6d9eed0)
 and on `make release` at commits a01a063 (lane) and 2a4f526 (top), whose
 design, flow and constraint files equal 6d9eed0's. The commits between them
-change documents, tests, the run records and the pending list. The verdicts
-are below.
+change documents, tests, the run records and the pending list, and a style
+pass (e0f8afb) changed only comments of the flow scripts, flow settings and
+SDC: stripped of comment lines, those files equal 6d9eed0's. Since their
+content is an input of each level's digest, the next `make signoff` builds
+both levels again. The verdicts are below.
 
 | run | sova_lane | sova_top |
 |---|---|---|
@@ -148,8 +151,8 @@ and the synthesized top.
 The parts run in three streams side by side (the RTL checks, the harnesses
 and benches, the lane's flow), each writing its log, exit code and time to
 `build/ci`, and the target fails unless every part passed
-(`runs/ci.rst`). Run ci-parallel-2 (`.ci/run`, empty HOME, fresh clone of
-commit b20d86d) passed its 13 parts in 1,531 s, set by the top's RTL checks. `make bench` runs the top-level testbench, each reset alone
+(`runs/ci.rst`). Run ci-parallel-3 (`.ci/run`, empty HOME, fresh clone of
+commit e0f8afb) passed its 13 parts in 1,376 s, set by the RTL checks. `make bench` runs the top-level testbench, each reset alone
 and all together in traffic among its runs, and `make reset-test` repeats
 the reset runs from random flop and SRAM contents under six seeds.
 
