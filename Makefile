@@ -10,7 +10,7 @@ BUILD   := build
 .PHONY: all model cases cases-check unit-tests lane-test core-test io-test bench reset-test scan-test \
         check-rtl check-rtl-lane check-rtl-top early ci ci-rtl ci-tests ci-flow ci-verdict \
         floorplan-check signoff signoff-lane signoff-top \
-        signoff-own-lane signoff-own-top signoff-verdict own-checks own-checks-lane own-checks-top \
+        signoff-own-lane signoff-own-top signoff-after-top signoff-verdict own-checks own-checks-lane own-checks-top \
         release release-lane release-top clean
 
 all: ci
@@ -92,23 +92,27 @@ early:
 # From an empty build folder, or from one that an interrupted run left (each
 # level's folder is kept while its inputs' content is unchanged): the lane
 # to its routed views and clock figures; the lane's sign-off run beside the
-# top's placement, tree and global route on those views; then one large job
-# at a time, since each takes 19 to 28 GB of the machine's 47: the top's
-# routing, its ECO (top-eco), its sign-off and the project's own
-# post-layout checks. Last, the hand-off views are written and read back.
-# Every check runs, and the target fails if any failed.
+# top's placement, tree and global route on those views; then the lane's own
+# checks beside the top's routing and ECO (top-eco); then the top's sign-off,
+# with the top's own post-layout checks and the hand-off views after its
+# checks that need most memory (SIGNOFF_TOP_HEAVY), beside its drc. Two
+# jobs of 19 to 28 GB never share the machine's 47. Every check runs, and
+# the target fails if any failed.
 # SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?=
 
+# In make-signoff-5 these had ended 31 minutes into the top's 58, the Yosys
+# proofs of mutants at up to 28 GB; drc alone ran on, at 8.3 GB.
+SIGNOFF_TOP_HEAVY := parasitics gatesim equiv rtl mutants
+
 signoff:
 	$(MAKE) lane-abstract lane-clock
 	$(MAKE) -j2 signoff-lane top-grt
 	$(MAKE) -j2 signoff-own-lane top-eco
-	$(MAKE) signoff-top
-	$(MAKE) signoff-own-top
-	$(MAKE) -j1 views views-check; echo $$? > $(SIGNOFF_OUT)/views.status
+	rm -f $(SIGNOFF_OUT)/sova_top.status $(SIGNOFF_OUT)/sova_top.log
+	$(MAKE) -j2 signoff-top signoff-after-top
 	$(MAKE) signoff-verdict
 
 signoff-lane:
@@ -116,10 +120,18 @@ signoff-lane:
 	$(SIGNOFF) run signoff/sova_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/sova_lane; \
 	echo $$? > $(SIGNOFF_OUT)/sova_lane.status
 
+# The log lies outside --out, which the run empties.
 signoff-top:
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/sova_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/sova_top; \
-	echo $$? > $(SIGNOFF_OUT)/sova_top.status
+	{ $(SIGNOFF) run signoff/sova_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/sova_top; \
+	  echo $$? > $(SIGNOFF_OUT)/sova_top.status; } 2>&1 | tee $(SIGNOFF_OUT)/sova_top.log
+
+# The top's own checks read the sign-off's extraction; the views then follow.
+signoff-after-top:
+	mkdir -p $(SIGNOFF_OUT)
+	bash scripts/await_checks.sh $(SIGNOFF_OUT)/sova_top.log $(SIGNOFF_OUT)/sova_top.status $(SIGNOFF_TOP_HEAVY)
+	$(MAKE) signoff-own-top
+	$(MAKE) -j1 views views-check; echo $$? > $(SIGNOFF_OUT)/views.status
 
 signoff-own-lane:
 	mkdir -p $(SIGNOFF_OUT)
