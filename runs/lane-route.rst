@@ -152,3 +152,34 @@ peak memory                  28.1 GB              29.6 GB
 CPU time fell by a fifth with the derating alone, and the elapsed time by
 45% with the threads as well. How much of each is the derating was not
 separated by a run at the same thread count.
+
+Global-route layer trial (lane-grt-1)
+=====================================
+
+``scripts/grt_layers.tcl`` routed make-signoff-2's lane globally again from
+its ``5_1_grt.odb`` (after the flow's repair at global route) under three
+sets of layer adjustments, on 4 threads (the third also on 3 threads with
+the committed script, which gave the same report). Each took about ten
+minutes, most of it in pin access. Demand per layer, from the congestion
+report (resource in brackets where it changed):
+
+=========  =====================  =====================  =====================
+layer      A: 0.6 0.45 0.2        B: 0.6 0.6 0.45        C: 0.7 0.6 0.45
+           0.15 0.15 (the flow)   0.1 0.1                0.1 0.1
+=========  =====================  =====================  =====================
+M2         164,215 (257,325)      163,338                126,946 (183,991)
+M3         273,711 (539,957)      226,264 (389,428)      225,817
+M4         234,930 (614,024)      191,824 (414,411)      211,087
+M5         63,594 (651,544)       110,708 (658,807)      114,022
+M6         14,069 (423,096)       60,710 (479,740)       75,638
+overflow   0                      0                      0
+wire       580,440 um             583,750 um             584,321 um
+=========  =====================  =====================  =====================
+
+Set C takes 23% of the demand off M2, where the first pass of the lane's
+detailed route leaves most of its violations, and 18% off M3, for 0.7% more
+guide length and no overflow; M5 and M6 take it. Whether it shortens the
+detailed route, and what it does to the lane's timing, has not been
+measured: that needs a full lane run (about 2 h), which did not fit beside
+make-signoff-6, whose lane detailed route alone holds 22 to 30 GB. Set C is
+the next change to run for the lane's routing time.
