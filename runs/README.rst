@@ -62,6 +62,8 @@ make-signoff-4      top     sign-off      +11.5      0         +6.3       0     
 top-eco-7           top     ECO           +11.6 (5)  0         +8.1 (5)   n/a        0       5,101.8 + macros
 make-signoff-5      lane    sign-off      +23.1      0         +1.1       0          0       13,150.4
 make-signoff-5      top     sign-off      +11.6      0         +8.1       0          0       5,101.8 + macros
+make-signoff-6      lane    sign-off      +23.1      0         +1.1       0          0       13,150.4
+make-signoff-6      top     sign-off      +11.6      0         +8.1       0          0       5,101.8 + macros
 ==================  ======  ============  =========  ========  =========  =========  ======  ======================
 
 (1) Before the ECO's repairs, on its own extraction (top-eco-1 of

@@ -24,9 +24,10 @@ and the top with 29, among them setup and hold at every corner in both
 modes, data and clock slew, IR drop, DRC, LVS, the gate-level benches,
 equivalence and `levels`. The project's own checks pass at both levels,
 the `cclk` tree among them (insertion 340.1 ps, skew 60.8 ps), and the
-hand-off views read back. The run kept both levels' folders up to the
-routed top by their digests, so it did not start from an empty build
-folder (open item below). The RTL is frozen at commit c9c5a29.
+hand-off views read back. make-signoff-6 (commit dd1757d) ran `make
+signoff` from an empty build folder to the same verdicts and the same
+figures, in 6 h 32 min against the goal of about 4.5 h (open item below).
+The RTL is frozen at commit c9c5a29.
 
 ## Release 1.1
 
@@ -95,14 +96,18 @@ clock pins, the top's power and IR drop) are estimates.
 
 ## Open items
 
-- `make signoff` did not start from an empty build folder: make-signoff-5
-  kept both levels up to the routed top by their digests. From an empty
-  folder its stages add up to about 5 h 56 min, against a goal of 4.5 h. The
-  lane's detailed route (91 min on 12 threads, 29.6 GB at its peak) is the
-  largest single stage: its first pass leaves 24,405 violations, most of
-  them on M2, and its second pass takes 32 minutes (`runs/make-signoff.rst`).
+- `make signoff` from an empty build folder takes longer than the goal of
+  about 4.5 h: make-signoff-6 (commit dd1757d) took 6 h 32 min to its
+  verdict, on a machine that ran the same stages 20 to 27% slower than in
+  earlier runs. The lane's detailed route (1 h 53 min on 12 threads, 28.9 GB
+  at its peak) is the largest stage; its first pass leaves 24,405
+  violations, most of them on M2. Global-route layer adjustments that take
+  23% of the lane's guide demand off M2 (lane-grt-1 in `runs/lane-route.rst`)
+  are the next change; their detailed route has not been run
+  (`runs/make-signoff.rst`).
 - The kernel's OOM killer ends the two Yosys processes of the top's mutant
-  proofs (27 to 28 GB each) in every top sign-off run on this 47 GB machine.
+  proofs (18 to 28 GB each) in every top sign-off run on this 47 GB machine,
+  make-signoff-6 included.
   Sign-off then leaves those mutants survivors, and `mutants` passes with
   them.
 - The tap FIFO's `rd_data` is enabled without its read reset (review finding
@@ -168,8 +173,11 @@ routed views and clock figures (placement and tree on 8 threads, routing on
 extracts the routed top, balances `cclk` on that extraction by swapping the
 threshold voltage of clock cells (`flow/scripts/clock_eco.tcl`), repairs
 slew, setup and hold, and routes again. After
-that one large job runs at a time, since each takes 19 to 30 GB of the
-machine's 47: the top's sign-off, then its own checks. Each part's exit code
+that the top's sign-off runs, and once it has reported the checks that
+need most memory (parasitics, gatesim, equiv, rtl and mutants, about
+35 minutes in), the top's own checks and then the views run beside its
+drc (`scripts/await_checks.sh`), so that no two jobs of 19 to 30 GB share
+the machine's 47. Each part's exit code
 goes to `build/signoff/*.status`, and `signoff-verdict` fails unless every
 one is 0. It starts from an empty build folder, or goes on in one that an
 interrupted run left: each level's folder carries a digest of its inputs
@@ -182,8 +190,8 @@ outside CI. `SIGNOFF_RECORD=--record` writes the figures to
 databases into `build/views` (GDS, LEF, Liberty at SS, TT and FF, the
 routed netlist with and without supply pins, sign-off's SPEF at each corner,
 and each mode's SDC), and `make views-check` reads them back; `make
-signoff` runs both at its end. `make release` runs `signoff run --release`
-on both levels on the build of `make signoff`, whose `--record` run must
+signoff` runs both after the top's own checks. `make release` runs
+`signoff run --release` on both levels on the build of `make signoff`, whose `--record` run must
 come first (`runs/make-signoff.rst`, make-signoff-5).
 
 ## RTL freeze
