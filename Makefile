@@ -10,7 +10,8 @@ BUILD   := build
 .PHONY: all model cases cases-check unit-tests lane-test core-test io-test bench reset-test scan-test \
         check-rtl check-rtl-lane check-rtl-top early ci ci-rtl ci-tests ci-flow ci-verdict \
         floorplan-check signoff signoff-lane signoff-top \
-        signoff-own-lane signoff-own-top signoff-after-top signoff-verdict own-checks own-checks-lane own-checks-top \
+        signoff-own-lane signoff-own-top signoff-after-top signoff-views signoff-verdict own-checks own-checks-lane own-checks-top \
+        own-top-layout own-top-reset own-top-scan \
         release release-lane release-top clean
 
 all: ci
@@ -126,11 +127,15 @@ signoff-top:
 	{ $(SIGNOFF) run signoff/sova_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/sova_top; \
 	  echo $$? > $(SIGNOFF_OUT)/sova_top.status; } 2>&1 | tee $(SIGNOFF_OUT)/sova_top.log
 
-# The top's own checks read the sign-off's extraction; the views then follow.
+# The top's own checks and the views read the sign-off's extraction, and run
+# side by side beside its drc (-O keeps each target's output together).
 signoff-after-top:
 	mkdir -p $(SIGNOFF_OUT)
 	bash scripts/await_checks.sh $(SIGNOFF_OUT)/sova_top.log $(SIGNOFF_OUT)/sova_top.status $(SIGNOFF_TOP_HEAVY)
-	$(MAKE) signoff-own-top
+	$(MAKE) -O -j2 signoff-own-top signoff-views
+
+signoff-views:
+	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) -j1 views views-check; echo $$? > $(SIGNOFF_OUT)/views.status
 
 signoff-own-lane:
@@ -183,15 +188,27 @@ own-checks-lane:
 	SCAN_LEVELS=sova_lane bash tests/scan/run.sh design || status=1; \
 	exit $$status
 
+# The top's parts run side by side, OWN_TOP_JOBS at a time (each is single-
+# threaded; four flat-timing sessions take about 18 GB), and -k runs every
+# part when one fails; make then fails.
+OWN_TOP_JOBS ?= 4
+OWN_TOP_PARTS  = own-top-scan own-top-reset own-top-layout $(FLAT_TIMING_RUNS)
+
 own-checks-top:
+	$(MAKE) -O -k -j$(OWN_TOP_JOBS) $(OWN_TOP_PARTS)
+
+own-top-layout:
 	status=0; \
 	$(MAKE) floorplan-check-top TOP_CHECK_DB=6_final.odb || status=1; \
 	$(MAKE) clock-check-top || status=1; \
 	$(MAKE) cells-check-top || status=1; \
-	$(MAKE) flat-timing || status=1; \
-	bash tests/reset/run.sh all || status=1; \
-	SCAN_LEVELS=sova_top bash tests/scan/run.sh design || status=1; \
 	exit $$status
+
+own-top-reset:
+	bash tests/reset/run.sh all
+
+own-top-scan:
+	SCAN_LEVELS=sova_top bash tests/scan/run.sh design
 
 # ----------------------------------------------------------------------------
 # Implementation flow

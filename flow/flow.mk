@@ -13,13 +13,14 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
                  BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 
 # Thread counts are pinned per level and for each level's routing, since a
-# run repeats exactly only at the same count. make signoff builds the top's
-# placement, tree and global route beside the lane's sign-off run (four
-# jobs) on three threads, and routes the top and runs its ECO alone.
+# run repeats exactly only at the same count. make signoff routes the lane
+# alone on all 15 cores, builds the top's placement, tree and global route
+# beside the lane's sign-off run on three threads, and routes the top beside
+# the lane's own checks (single-threaded) and runs its ECO alone.
 LANE_CORES       ?= $(FLOW_CORES)
-LANE_ROUTE_CORES ?= 12
+LANE_ROUTE_CORES ?= 15
 TOP_CORES        ?= 3
-TOP_ROUTE_CORES  ?= 12
+TOP_ROUTE_CORES  ?= 14
 
 # -j1: under make signoff's parallel steps the flow's own Makefile loses the
 # order of its stage files (no rule for 5_1_grt.sdc), so it runs serially.
@@ -73,8 +74,8 @@ TOP_INPUTS  = $(FLOW_SCRIPTS) flow/top/config.mk constraints/sova_top.sdc \
               $(wildcard $(TOP_VIEWS)/sova_lane.lef $(TOP_VIEWS)/sova_lane_*.lib $(LANE_CLOCK))
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-abstract lane-abstract-place lane-views lane-clock lane-abstract-cts \
-        top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco sdc-check flow-ci floorplan-check floorplan-check-top \
-        clock-check clock-check-lane clock-check-top cells-check cells-check-lane cells-check-top flat-timing pictures
+        top-synth top-floorplan top-place top-cts top-grt top-route top-final top-fill top-eco sdc-check flow-ci floorplan-check floorplan-check-top \
+        clock-check clock-check-lane clock-check-top cells-check cells-check-lane cells-check-top flat-timing $(FLAT_TIMING_RUNS) pictures
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -175,10 +176,19 @@ top-final: top-route
 	ln -sf $(TOP_RESULTS)/6_final.odb $(FLOW_BUILD)/sova_top/final.odb
 	ln -sf $(TOP_RESULTS)/6_final.gds $(FLOW_BUILD)/sova_top/final.gds
 
-# Hold, slew and setup ECO on the routed top, then the flow's final report
-# and GDS under FLOW_VARIANT=eco. Between the extraction and the repair,
-# cclk is balanced by Vt swaps within SOVA_CLOCK_ECO_MARGIN ps of the clock
-# check's limits.
+# The routed top as the ECO reads it, without the flow's final report and
+# GDS of the unrepaired layout, which nothing after the ECO reads (8.5 of
+# make-signoff-6's minutes).
+top-fill: top-route
+	$(TOP_FLOW) $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc
+
+# Hold, slew and setup ECO on the routed top, then its final database,
+# netlist and GDS under FLOW_VARIANT=eco. Between the extraction and the
+# repair, cclk is balanced by Vt swaps within SOVA_CLOCK_ECO_MARGIN ps of the
+# clock check's limits. flow/scripts/finish_eco.tcl writes what the flow's
+# final report writes first (database, DEF, netlist) and leaves out its
+# extraction, drop analysis and pictures (8.5 minutes on make-signoff-6's
+# top), since sign-off and the own checks extract the top themselves.
 #
 # Every signal net is routed again from its guides (SOVA_ECO_REROUTE=all).
 # With only the touched nets removed, the router swept the whole top on each
@@ -190,7 +200,7 @@ SOVA_ECO_ROUTE_ITERATIONS  ?= 64
 SOVA_ECO_REROUTE           ?= all
 SOVA_CLOCK_ECO_MARGIN      ?= 10
 
-top-eco: top-final
+top-eco: top-fill
 	rm -rf $(TOP_ECO)
 	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_extract SOVA_ECO_DIR=$(TOP_ECO) SOVA_ECO_STEP=extract
@@ -202,7 +212,9 @@ top-eco: top-final
 	    SOVA_ECO_STEP=repair SOVA_ECO_HOLD_MARGIN=$(SOVA_ECO_HOLD_MARGIN) \
 	    SOVA_ECO_CLOCK_SLEW=$(SOVA_ECO_CLOCK_SLEW) SOVA_ECO_ROUTE_ITERATIONS=$(SOVA_ECO_ROUTE_ITERATIONS) \
 	    SOVA_ECO_REROUTE=$(SOVA_ECO_REROUTE)
-	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/finish_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_report
+	$(TOP_FLOW) SOVA_LANE_VIEWS=$(LANE_ABSTRACT) FLOW_VARIANT=eco do-gds
 	ln -sf $(TOP_ECO)/6_final.odb $(FLOW_BUILD)/sova_top/final.odb
 	ln -sf $(TOP_ECO)/6_final.gds $(FLOW_BUILD)/sova_top/final.gds
 
@@ -260,16 +272,16 @@ cells-check-top:
 	$(TOP_FINAL_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_cells.tcl RUN_LOG_NAME_STEM=check_cells \
 	    SOVA_CHECK_DB=6_final.odb
 
-# Flat timing per mode, corner
-flat-timing:
-	status=0; \
-	for mode in func shift; do \
-	    for corner in slow fast; do \
-	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(SIGNOFF_OUT)/sova_top FLAT_LANE=$(SIGNOFF_OUT)/sova_lane \
-	            sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
-	    done; \
-	done; \
-	exit $$status
+# Flat timing per mode and corner, one session each; 'make -k -j4
+# flat-timing' runs the four side by side, and all of them when one fails.
+FLAT_TIMING_RUNS := flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
+
+flat-timing: $(FLAT_TIMING_RUNS)
+
+$(FLAT_TIMING_RUNS): flat-timing-%:
+	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	    FLAT_TOP=$(SIGNOFF_OUT)/sova_top FLAT_LANE=$(SIGNOFF_OUT)/sova_lane \
+	    sta -no_splash -exit scripts/flat_timing.tcl
 
 # Run record layout pictures
 PICTURE_STAGE ?= 6_final

@@ -41,10 +41,12 @@ export PRE_RESIZE_TCL := $(SOVA_FLOW_DIR)/scripts/lane_scan_enable.tcl
 export MAX_ROUTING_LAYER := M6
 
 # Capacity per layer at global routing, against 0.25 stock. These values
-# move guided demand from M2 to M5 without overflow (run record
-# make-signoff).
+# take about a quarter of the guided demand off M2 and a fifth off M3 onto
+# M5 and M6, without overflow and with 0.7% more guide length (trial
+# lane-grt-1, run record lane-route); the lane's detailed routing spends
+# most of its time on M2 and M3.
 export PRE_GLOBAL_ROUTE_TCL  := $(SOVA_FLOW_DIR)/scripts/route_layers.tcl
-export SOVA_LAYER_ADJUSTMENT := M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15
+export SOVA_LAYER_ADJUSTMENT := M2 0.7 M3 0.6 M4 0.45 M5 0.1 M6 0.1
 
 # Repair aims under the slew limit, since routed nets came out longer than
 # global routing had them (run record lane-signoff).

@@ -12,7 +12,9 @@ suppress_message STA 1212
 foreach library $::env(SLOW_LIB_FILES) {
     read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+# The routed top, joined to its supplies as the flow's final report joins it
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+global_connect
 source $::env(LAYER_PARASITICS_FILE)
 
 set ::SIGNOFF_MODE func

@@ -10,8 +10,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# The routed top, joined to its supplies as the flow's final report joins it
 if {$::env(SOVA_ECO_STEP) eq "extract"} {
-    read_db $::env(RESULTS_DIR)/6_final.odb
+    read_db $::env(RESULTS_DIR)/6_1_fill.odb
+    global_connect
 } else {
     read_db $::env(SOVA_ECO_DB)
 }
