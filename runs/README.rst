@@ -64,6 +64,10 @@ make-signoff-5      lane    sign-off      +23.1      0         +1.1       0     
 make-signoff-5      top     sign-off      +11.6      0         +8.1       0          0       5,101.8 + macros
 make-signoff-6      lane    sign-off      +23.1      0         +1.1       0          0       13,150.4
 make-signoff-6      top     sign-off      +11.6      0         +8.1       0          0       5,101.8 + macros
+lane-grt-1          lane    global route  n/m        n/m       n/m        0          n/m     n/m
+top-grt-1           top     global route  n/m        n/m       n/m        0          n/m     n/m
+make-signoff-7      lane    sign-off      +40.0      0         +0.9       0          0       13,151.7
+make-signoff-7      top     sign-off      +9.9       0         +9.6       0          0       5,133.4 + macros
 ==================  ======  ============  =========  ========  =========  =========  ======  ======================
 
 (1) Before the ECO's repairs, on its own extraction (top-eco-1 of

@@ -183,3 +183,44 @@ detailed route, and what it does to the lane's timing, has not been
 measured: that needs a full lane run (about 2 h), which did not fit beside
 make-signoff-6, whose lane detailed route alone holds 22 to 30 GB. Set C is
 the next change to run for the lane's routing time.
+
+Set C in the flow (make-signoff-7)
+----------------------------------
+
+make-signoff-7 (commit 8b3f22c, run record make-signoff) built the lane
+with set C in ``flow/lane/config.mk`` and its detailed route on 15 threads
+(12 before). Its global route (flow, after repair) had no overflow, with
+demand on M2 of 125,276 against 162,370 in make-signoff-6 and on M3 224,299
+against 272,372. The detailed route's passes against make-signoff-6's (12
+threads, set A), violations after each pass and minutes:
+
+=====  ======================  ======================
+pass   make-signoff-6 (A, 12)  make-signoff-7 (C, 15)
+=====  ======================  ======================
+0      24,405, 23.6            21,525, 22.9
+1      2,996, 39.7             1,909, 34.7
+2      1,699, 25.9             974, 18.6
+3      51, 12.8                22, 9.3
+end    0, 1:48:54 in all       0, 1:32:21 in all
+=====  ======================  ======================
+
+The flow's step took 1:36:11 against 1:52:54 (15% less), with 20 h 38 min
+of CPU against 20 h 25 min and a peak of 30.8 GB against 28.9 GB. The
+thread count and the adjustments changed together, so the share of each is
+not known; the CPU time rose with the threads for a route with fewer
+violations at every pass. The routed wire per layer moved as the guides
+did (sign-off's ``routing`` figures, um):
+
+=====  ==============  ==============
+layer  make-signoff-6  make-signoff-7
+=====  ==============  ==============
+M2     86,362          69,468
+M3     161,622         133,035
+M4     135,642         117,662
+M5     33,863          61,169
+M6     8,236           42,419
+all    425,725         423,753
+=====  ==============  ==============
+
+The lane's sign-off run passed with setup +40.0 ps at SS (+23.1 before) and
+hold +0.9 ps at FF (+1.1 before), IR drop 0.29% and 0.39%, and 44.16 mW.

@@ -211,3 +211,35 @@ Every remaining miss is a scan input into a lane sample register's SI, as on
 top-route-3 (up to -110.4 ps there). Flat, the clock's mean takes in the
 lane's own registers, so the port budgets count from another register than
 in sign-off's run on the lane's view, where the same paths pass.
+
+Global-route layer trial (top-grt-1)
+====================================
+
+``scripts/grt_layers.tcl`` (with ``GRT_LAYERS=M2-M7``) routed
+make-signoff-6's top globally again from its ``5_1_grt.odb``, once with the
+platform's adjustment of 0.25 on every layer (the flow's setting for the
+top) and once with the lane's set C (lane-grt-1) and 0.1 on M7, each on 2
+threads beside make-signoff-7's lane sign-off (about 16 minutes each, most
+of it in pin access). Demand per layer from the congestion report, resource
+in brackets:
+
+=========  =========================  =========================
+layer      0.25 on M2 to M7           0.7 0.6 0.45 0.1 0.1 0.1
+=========  =========================  =========================
+M2         351,025 (2,806,354)        150,764 (956,807)
+M3         210,598 (3,531,329)        164,005 (1,735,380)
+M4         174,389 (2,714,978)        237,682 (1,849,486)
+M5         20,435 (2,662,175)         79,972 (3,003,827)
+M6         49,182 (1,753,177)         184,621 (2,270,955)
+M7         153 (1,760,260)            1,577 (2,301,070)
+overflow   0                          0
+wire       522,269 um                 531,542 um
+=========  =========================  =========================
+
+The second set takes 57% of the top's guide demand off M2 and 22% off M3
+onto M4 to M6, for 1.8% more guide length and no overflow. In
+make-signoff-6 the top's detailed route left 12,259 violations after its
+first pass and took 37 minutes, and the ECO's second route of the whole top
+41 minutes. Neither the detailed route nor the timing of the top under these
+adjustments has been run; they change every stage of the top from global
+route on, so they need a top run of their own.

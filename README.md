@@ -13,7 +13,7 @@ bin in twelve SRAM macros, and fitted into new maps each epoch. The lane
 partition `sova_lane` is hardened once and placed four times under the top
 `sova_top`.
 
-![The routed top of make-signoff-5 by unit: four lanes along the south edge, the cclk core with its twelve SRAM macros in the north-east](runs/img/top_ms5.png)
+![The routed top of make-signoff-7 by unit: four lanes along the south edge, the cclk core with its twelve SRAM macros in the north-east](runs/img/top_ms7.png)
 
 **Release 1.1 rests on make-signoff-5. Both levels give SIGNOFF PASS, also
 under the release bars, and every own check passes, so the block is signed
@@ -26,8 +26,14 @@ equivalence and `levels`. The project's own checks pass at both levels,
 the `cclk` tree among them (insertion 340.1 ps, skew 60.8 ps), and the
 hand-off views read back. make-signoff-6 (commit dd1757d) ran `make
 signoff` from an empty build folder to the same verdicts and the same
-figures, in 6 h 32 min against the goal of about 4.5 h (open item below).
-The RTL is frozen at commit c9c5a29.
+figures, in 6 h 32 min. Main has since routed the lane under other
+global-route layer adjustments and shortened the flow's top ECO and its own
+checks' order: make-signoff-7 (commit 8b3f22c) ran `make signoff` from an
+empty build folder to SIGNOFF PASS on both levels (lane 27 checks, top 29),
+every own check passing and the views read back, in 6 h 04 min against the
+goal of about 4.5 h (open item below). Its layout differs from the
+release's, and the target table below gives its figures; `make release` has
+not been run on it. The RTL is frozen at commit c9c5a29.
 
 ## Release 1.1
 
@@ -57,7 +63,10 @@ top-cts-13).
 ## Targets and measured results
 
 The table gives the specification's targets against what has been measured,
-with the run that measured it (records in `runs/`). Routed figures come from
+with the run that measured it (records in `runs/`): make-signoff-7, the
+latest `make signoff` from an empty build folder. Release 1.1's figures
+(make-signoff-5, equal to make-signoff-6's) stand beside them in
+make-signoff-7's record in `runs/make-signoff.rst`. Routed figures come from
 `signoff` runs and the project's own checks on their parasitics. The SRAM
 macros have a typical view only, so the top's figures that rest on them
 (timing to and from the SRAM pins, the `cclk` figures that count the SRAM
@@ -65,49 +74,60 @@ clock pins, the top's power and IR drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| LLRs per lane cycle | at least 6 | 6 | make-signoff-5 bench |
-| LLR latency | at most 190 cycles | 150 cycles (D = 8) | make-signoff-5 bench |
-| lane cells (planned about 82,000 at D = 8) | at most 164,000 in synthesis | 81,657 synthesized, 75,800 logic cells | make-signoff-5 |
-| top cells (planned about 30,000) | at most 60,000 in synthesis | 29,136 synthesized, 38,208 placed | make-signoff-5 |
-| lane utilization | 54% | 58.43% routed, fill left out | make-signoff-5 |
-| top utilization | 52% | 52.64% routed | make-signoff-5, `check_floorplan` |
-| outline | about 2.5:1 | top 698.544 x 284.58 um (198,792 um2, 2.45); lane 165.456 x 138.78 um | make-signoff-5 |
-| lane setup / hold, all modes and corners | 0 ps or better | +23.1 / +1.1 ps | make-signoff-5 |
-| top setup / hold, all modes and corners | 0 ps or better | +11.6 / +8.1 ps | make-signoff-5 |
-| flat timing, both levels, per clock and mode | 0 ps or better | every clock passes in both modes at SS and FF (worst setup cclk +11.6 ps, worst hold +1.1 ps inside the lanes at FF) | make-signoff-5, `scripts/flat_timing.tcl` |
-| gate-level benches, routed netlists | pass | lane 22 of 22, top 22 of 22, from random and all-ones starts | make-signoff-5 |
-| lane DRC, LVS, routing, IR drop | clean, 1% drop | pass, VDD 0.29%, VSS 0.40% | make-signoff-5 |
-| top DRC, LVS, routing | clean | pass | make-signoff-5 |
-| top IR drop | 2% | VDD 1.29%, VSS 1.29%, lanes' power counted | make-signoff-5 |
-| lclk insertion, lane | within 560 ps with the top | 373.5 ps in the routed lane | make-signoff-5, `check_clock_tree` |
-| lclkN insertion, top pin to registers | at most 560 ps | 481.9 to 517.4 ps | make-signoff-5, `check_clock_tree` at SS |
-| lclk skew, offsets excluded | at most 100 ps | lane 80.8 ps; top with lane 80.8 ps for each lclkN | make-signoff-5 |
-| cclk insertion / skew | 350 / 80 ps | 340.1 / 60.8 ps, after the clock ECO step | make-signoff-5, `check_clock_tree` at SS |
-| ACS offsets, -20 / +20 ps | within 20 ps | -27.6 / +25.9 ps | make-signoff-5 |
-| histogram read offset, -30 ps | within 20 ps | -21.8 ps | make-signoff-5 |
-| hold-buffer share | under 8% of cell area | lane 3.37%, top 7.23% | make-signoff-5, `check_cells` |
-| SLVT share | at most 32% | lane 16.28%, top 16.77% | make-signoff-5 |
-| mutants | 26 of 30 and 14 of 20 | lane 28/30 and 19/20, top 28/30 and 19/20 | make-signoff-5 |
-| coverage | 90% of lines and branches | lane 100% / 100%, top 98.9% / 97.9% | make-signoff-5 |
-| four-state reset simulation | no control output unknown | pass on RTL and on the routed top with the routed lanes | make-signoff-5 (`tests/reset`) |
-| scan flush | every chain, routed netlists | lane pass (4 chains, 8,150 edges); top pass with the routed lanes (21 chains, 8,284 edges); `scan_en` protocol pass at both levels | make-signoff-5 (`tests/scan`) |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 under the release bars | make-signoff-5, `make release` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 under the release bars | make-signoff-5, `make release` |
+| LLRs per lane cycle | at least 6 | 6 | make-signoff-7 bench |
+| LLR latency | at most 190 cycles | 150 cycles (D = 8) | make-signoff-7 bench |
+| lane cells (planned about 82,000 at D = 8) | at most 164,000 in synthesis | 81,657 synthesized, 75,800 logic cells | make-signoff-7 |
+| top cells (planned about 30,000) | at most 60,000 in synthesis | 29,136 synthesized, 38,695 placed | make-signoff-7 |
+| lane utilization | 54% | 58.43% routed, fill left out | make-signoff-7 |
+| top utilization | 52% | 52.65% routed | make-signoff-7, `check_floorplan` |
+| outline | about 2.5:1 | top 698.544 x 284.58 um (198,792 um2, 2.45); lane 165.456 x 138.78 um | make-signoff-7 |
+| lane setup / hold, all modes and corners | 0 ps or better | +40.0 / +0.9 ps | make-signoff-7 |
+| top setup / hold, all modes and corners | 0 ps or better | +9.9 / +9.6 ps | make-signoff-7 |
+| flat timing, both levels, per clock and mode | 0 ps or better | every clock passes in both modes at SS and FF (worst setup cclk +9.9 ps, worst hold +0.9 ps inside the lanes at FF) | make-signoff-7, `scripts/flat_timing.tcl` |
+| gate-level benches, routed netlists | pass | lane 22 of 22, top 22 of 22, from random and all-ones starts | make-signoff-7 |
+| lane DRC, LVS, routing, IR drop | clean, 1% drop | pass, VDD 0.29%, VSS 0.39% | make-signoff-7 |
+| top DRC, LVS, routing | clean | pass | make-signoff-7 |
+| top IR drop | 2% | VDD 1.28%, VSS 1.28%, lanes' power counted | make-signoff-7 |
+| lclk insertion, lane | within 560 ps with the top | 379.3 ps in the routed lane | make-signoff-7, `check_clock_tree` |
+| lclkN insertion, top pin to registers | at most 560 ps | 490.0 to 524.0 ps | make-signoff-7, `check_clock_tree` at SS |
+| lclk skew, offsets excluded | at most 100 ps | lane 82.0 ps; top with lane 82.0 to 84.1 ps for the lclkN | make-signoff-7 |
+| cclk insertion / skew | 350 / 80 ps | 337.4 / 58.2 ps, after the clock ECO step | make-signoff-7, `check_clock_tree` at SS |
+| ACS offsets, -20 / +20 ps | within 20 ps | -27.3 / +26.2 ps | make-signoff-7 |
+| histogram read offset, -30 ps | within 20 ps | -26.2 ps | make-signoff-7 |
+| hold-buffer share | under 8% of cell area | lane 3.38%, top 7.87% | make-signoff-7, `check_cells` |
+| SLVT share | at most 32% | lane 16.29%, top 16.44% | make-signoff-7 |
+| mutants | 26 of 30 and 14 of 20 | lane 28/30 and 19/20, top 28/30 and 19/20 | make-signoff-7 |
+| coverage | 90% of lines and branches | lane 100% / 100%, top 98.9% / 97.9% | make-signoff-7 |
+| four-state reset simulation | no control output unknown | pass on RTL and on the routed top with the routed lanes | make-signoff-7 (`tests/reset`) |
+| scan flush | every chain, routed netlists | lane pass (4 chains, 8,150 edges); top pass with the routed lanes (21 chains, 8,284 edges); `scan_en` protocol pass at both levels | make-signoff-7 (`tests/scan`) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (make-signoff-7); 28 under the release bars on release 1.1 | make-signoff-7; `make release` on make-signoff-5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (make-signoff-7); 30 under the release bars on release 1.1 | make-signoff-7; `make release` on make-signoff-5 |
 
 ## Open items
 
 - `make signoff` from an empty build folder takes longer than the goal of
-  about 4.5 h: make-signoff-6 (commit dd1757d) took 6 h 32 min to its
-  verdict, on a machine that ran the same stages 20 to 27% slower than in
-  earlier runs. The lane's detailed route (1 h 53 min on 12 threads, 28.9 GB
-  at its peak) is the largest stage; its first pass leaves 24,405
-  violations, most of them on M2. Global-route layer adjustments that take
-  23% of the lane's guide demand off M2 (lane-grt-1 in `runs/lane-route.rst`)
-  are the next change; their detailed route has not been run
-  (`runs/make-signoff.rst`).
+  about 4.5 h. Three attempts, each changing the order or the flow, have not
+  closed it: make-signoff-5's order (the lane's sign-off beside the top's
+  first stages; not from an empty folder, estimated at 5 h 56 min from
+  one), make-signoff-6 (commit dd1757d, own checks beside the top's drc:
+  6 h 32 min from an empty folder) and make-signoff-7 (commit 8b3f22c,
+  6 h 04 min from an empty folder, the best measured figure): the lane
+  routed under layer adjustments that take a fifth of its M2 and M3 demand
+  onto M5 and M6 (detailed route 1 h 36 min against 1 h 53 min), the top's
+  unrepaired final report left out, and the own checks and views run side by
+  side inside the top's sign-off. What limits it (`runs/make-signoff.rst`,
+  make-signoff-7): the lane's detailed route, two full detailed routes of the
+  top (about 42 minutes each; an ECO that routes only the touched nets does
+  not converge on this router, `runs/top-eco.rst`), and the top's sign-off
+  (85 minutes, most of it drc on six cores, since its first 43 minutes
+  already use all the memory). The top's own layer adjustments are the next
+  change (top-grt-1 in `runs/top-route.rst`: 57% of its M2 guide demand
+  moved, detailed route not run).
 - The kernel's OOM killer ends the two Yosys processes of the top's mutant
   proofs (18 to 28 GB each) in every top sign-off run on this 47 GB machine,
-  make-signoff-6 included.
+  make-signoff-7 included (21.2 and 27.3 GB). These are sign-off's own
+  processes at `-j 6`, beside its other checks; fewer cores would stretch
+  its drc, the longest step of `make signoff`.
   Sign-off then leaves those mutants survivors, and `mutants` passes with
   them.
 - The tap FIFO's `rd_data` is enabled without its read reset (review finding
@@ -166,18 +186,20 @@ modes at every corner, and then the project's own checks (`own-checks-lane`
 and `own-checks-top`: floorplan and chains, clock trees, SLVT and
 hold-buffer shares, flat timing, the four-state reset simulation and the
 scan flush with its `scan_en` protocol). The lane is built first, to its
-routed views and clock figures (placement and tree on 8 threads, routing on
-12). The top is built on those views: its placement, tree and global route
-(3 threads) run beside the lane's sign-off run, then its routing and its ECO
-(`top-eco`, 12 threads) run, the ECO beside the lane's own checks. The ECO
-extracts the routed top, balances `cclk` on that extraction by swapping the
-threshold voltage of clock cells (`flow/scripts/clock_eco.tcl`), repairs
-slew, setup and hold, and routes again. After
-that the top's sign-off runs, and once it has reported the checks that
-need most memory (parasitics, gatesim, equiv, rtl and mutants, about
-35 minutes in), the top's own checks and then the views run beside its
-drc (`scripts/await_checks.sh`), so that no two jobs of 19 to 30 GB share
-the machine's 47. Each part's exit code
+routed views and clock figures (placement and tree on 8 threads, routing
+alone on 15). The top is built on those views: its placement, tree and
+global route (3 threads) run beside the lane's sign-off run, then its
+routing (14 threads) beside the lane's own checks, then its ECO
+(`top-eco`). The ECO extracts the routed top, balances `cclk` on that
+extraction by swapping the threshold voltage of clock cells
+(`flow/scripts/clock_eco.tcl`), repairs slew, setup and hold, routes
+again, and writes the final database, DEF and netlist
+(`flow/scripts/finish_eco.tcl`) and the GDS. After that the top's sign-off
+runs, and once it has reported the checks that need most memory
+(parasitics, gatesim, equiv, rtl and mutants, about 35 minutes in), the
+top's own checks (four parts at a time) and the views run beside its drc
+(`scripts/await_checks.sh`), so that no two jobs of 19 to 30 GB share the
+machine's 47. Each part's exit code
 goes to `build/signoff/*.status`, and `signoff-verdict` fails unless every
 one is 0. It starts from an empty build folder, or goes on in one that an
 interrupted run left: each level's folder carries a digest of its inputs
@@ -190,7 +212,7 @@ outside CI. `SIGNOFF_RECORD=--record` writes the figures to
 databases into `build/views` (GDS, LEF, Liberty at SS, TT and FF, the
 routed netlist with and without supply pins, sign-off's SPEF at each corner,
 and each mode's SDC), and `make views-check` reads them back; `make
-signoff` runs both after the top's own checks. `make release` runs
+signoff` runs both beside the top's own checks. `make release` runs
 `signoff run --release` on both levels on the build of `make signoff`, whose `--record` run must
 come first (`runs/make-signoff.rst`, make-signoff-5).
 
