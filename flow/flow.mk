@@ -16,11 +16,14 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
 # run repeats exactly only at the same count. make signoff routes the lane
 # alone on all 15 cores, builds the top's placement, tree and global route
 # beside the lane's sign-off run on three threads, and routes the top beside
-# the lane's own checks (single-threaded) and runs its ECO alone.
+# the lane's own checks (single-threaded) and runs its ECO alone. The top's
+# route took 42:24 on 14 threads against 37:19 on 12, with 29% more CPU time
+# (run record make-signoff, make-signoff-7), so it stays at 12; the lane's
+# took 1:32:21 on 15 against 1:48:54 on 12 at about the same CPU time.
 LANE_CORES       ?= $(FLOW_CORES)
 LANE_ROUTE_CORES ?= 15
 TOP_CORES        ?= 3
-TOP_ROUTE_CORES  ?= 14
+TOP_ROUTE_CORES  ?= 12
 
 # -j1: under make signoff's parallel steps the flow's own Makefile loses the
 # order of its stage files (no rule for 5_1_grt.sdc), so it runs serially.

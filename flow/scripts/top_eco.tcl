@@ -118,6 +118,10 @@ foreach net [$block getNets] {
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
+# The flow's global route read the top's own layer adjustments
+if {[info exists ::env(SOVA_LAYER_ADJUSTMENT)]} {
+    source $::env(SOVA_FLOW_DIR)/scripts/route_layers.tcl
+}
 global_route -start_incremental
 
 # Clock pins slower than SOVA_ECO_CLOCK_SLEW ps at SS get a larger driver,

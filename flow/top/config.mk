@@ -136,3 +136,10 @@ export SOVA_PORT_BUFFERS     := 1
 export SKIP_BUFFER_REMOVAL   := 1
 export POST_GLOBAL_ROUTE_TCL := $(SOVA_FLOW_DIR)/scripts/top_post_grt.tcl
 export SLEW_MARGIN       := 20
+
+# Capacity per layer at global routing, against 0.25 stock: the lane's set
+# (run record lane-route) with 0.1 on M7. On make-signoff-6's top it took
+# 57% of the guide demand off M2 and 22% off M3 onto M4 to M6, for 1.8% more
+# guide length and no overflow (trial top-grt-1, run record top-route).
+export PRE_GLOBAL_ROUTE_TCL  := $(SOVA_FLOW_DIR)/scripts/route_layers.tcl
+export SOVA_LAYER_ADJUSTMENT := M2 0.7 M3 0.6 M4 0.45 M5 0.1 M6 0.1 M7 0.1

@@ -189,7 +189,7 @@ scan flush with its `scan_en` protocol). The lane is built first, to its
 routed views and clock figures (placement and tree on 8 threads, routing
 alone on 15). The top is built on those views: its placement, tree and
 global route (3 threads) run beside the lane's sign-off run, then its
-routing (14 threads) beside the lane's own checks, then its ECO
+routing (12 threads) beside the lane's own checks, then its ECO
 (`top-eco`). The ECO extracts the routed top, balances `cclk` on that
 extraction by swapping the threshold voltage of clock cells
 (`flow/scripts/clock_eco.tcl`), repairs slew, setup and hold, routes
