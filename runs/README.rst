@@ -68,6 +68,8 @@ lane-grt-1          lane    global route  n/m        n/m       n/m        0     
 top-grt-1           top     global route  n/m        n/m       n/m        0          n/m     n/m
 make-signoff-7      lane    sign-off      +40.0      0         +0.9       0          0       13,151.7
 make-signoff-7      top     sign-off      +9.9       0         +9.6       0          0       5,133.4 + macros
+make-signoff-8      lane    sign-off      +40.0      0         +0.9       0          0       13,151.7
+make-signoff-8      top     sign-off      +9.2       0         +7.9       0          0       5,139.7 + macros
 ==================  ======  ============  =========  ========  =========  =========  ======  ======================
 
 (1) Before the ECO's repairs, on its own extraction (top-eco-1 of

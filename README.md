@@ -31,9 +31,14 @@ global-route layer adjustments and shortened the flow's top ECO and its own
 checks' order: make-signoff-7 (commit 8b3f22c) ran `make signoff` from an
 empty build folder to SIGNOFF PASS on both levels (lane 27 checks, top 29),
 every own check passing and the views read back, in 6 h 04 min against the
-goal of about 4.5 h (open item below). Its layout differs from the
-release's, and the target table below gives its figures; `make release` has
-not been run on it. The RTL is frozen at commit c9c5a29.
+goal of about 4.5 h. Its layout differs from the release's, and the target
+table below gives its figures; `make release` has not been run on it. Main
+(commit 68fb4d8) then routed the top under its own global-route layer
+adjustments on 12 threads: make-signoff-8 ran `make signoff` from an empty
+build folder in 4 h 36 min, with SIGNOFF PASS on both levels (lane 27
+checks, top 29) and the views read back, but the top's hold-buffer share
+came out at 8.00% against under 8%, so its own checks fail (open items
+below). The RTL is frozen at commit c9c5a29.
 
 ## Release 1.1
 
@@ -105,27 +110,33 @@ clock pins, the top's power and IR drop) are estimates.
 
 ## Open items
 
-- `make signoff` from an empty build folder takes longer than the goal of
-  about 4.5 h. Three attempts, each changing the order or the flow, have not
-  closed it: make-signoff-5's order (the lane's sign-off beside the top's
-  first stages; not from an empty folder, estimated at 5 h 56 min from
-  one), make-signoff-6 (commit dd1757d, own checks beside the top's drc:
-  6 h 32 min from an empty folder) and make-signoff-7 (commit 8b3f22c,
-  6 h 04 min from an empty folder, the best measured figure): the lane
-  routed under layer adjustments that take a fifth of its M2 and M3 demand
-  onto M5 and M6 (detailed route 1 h 36 min against 1 h 53 min), the top's
-  unrepaired final report left out, and the own checks and views run side by
-  side inside the top's sign-off. What limits it (`runs/make-signoff.rst`,
-  make-signoff-7): the lane's detailed route, two full detailed routes of the
-  top (about 42 minutes each; an ECO that routes only the touched nets does
-  not converge on this router, `runs/top-eco.rst`), and the top's sign-off
-  (85 minutes, most of it drc on six cores, since its first 43 minutes
-  already use all the memory). The top's own layer adjustments are the next
-  change (top-grt-1 in `runs/top-route.rst`: 57% of its M2 guide demand
-  moved, detailed route not run).
+- The top's hold-buffer share on main's flow (commit 68fb4d8): 8.00%
+  (411.2 of 5,139.7 um2) in make-signoff-8, against under 8%, so that run's
+  own checks fail while sign-off passes on both levels. Under its own layer
+  adjustments the top's repair after global route, which holds every path
+  to 15 ps of hold margin on global-route parasitics, added 1,509 buffers
+  against make-signoff-7's 1,420 (7.87%). The fix under way replaces that
+  blanket margin by the ECO's hold repair on the extracted top, as run
+  record hold-buffers plans; it has not run through sign-off. Commit
+  8b3f22c (make-signoff-7) is the last flow whose `make signoff` passed
+  every check.
+- Time: make-signoff-8 took 4 h 36 min from an empty build folder, against
+  the goal of about 4.5 h, after make-signoff-6 (6 h 32 min) and
+  make-signoff-7 (6 h 04 min). What changed (`runs/make-signoff.rst`): the
+  lane routed under layer adjustments that take a fifth of its M2 and M3
+  demand onto M5 and M6 (make-signoff-7), the top's unrepaired final report
+  left out, the own checks and views run inside the top's sign-off, and the
+  top routed under its own adjustments on 12 threads (make-signoff-8: its
+  two detailed routes 31 and 27 minutes against 40 and 42). The machine ran
+  the lane's identical detailed route 15% faster in make-signoff-8 than in
+  make-signoff-7, so part of the gain is the machine's. What limits it now:
+  the lane's detailed route (1 h 18 min), the top's two detailed routes
+  (an ECO that routes only the touched nets does not converge on this
+  router, `runs/top-eco.rst`), and the top's sign-off (54 minutes).
 - The kernel's OOM killer ends the two Yosys processes of the top's mutant
   proofs (18 to 28 GB each) in every top sign-off run on this 47 GB machine,
-  make-signoff-7 included (21.2 and 27.3 GB). These are sign-off's own
+  make-signoff-7 and make-signoff-8 included (21.2 and 27.3 GB; 17.7 and
+  26.1 GB). These are sign-off's own
   processes at `-j 6`, beside its other checks; fewer cores would stretch
   its drc, the longest step of `make signoff`.
   Sign-off then leaves those mutants survivors, and `mutants` passes with
