@@ -106,3 +106,54 @@ The ECO needed one hold buffer on the extracted routed top
 (run record top-eco, top-eco-5), and sign-off's hold passes at every
 corner in both modes. The share was read by ``check_cells.tcl`` on the ECO's
 final database.
+
+The margin before routing (trial hold-eco-1)
+============================================
+
+make-signoff-8 (run record make-signoff) failed the share at 8.00% (411.2 of
+5,139.7 um2): the repair after the tree added 4,119 hold buffers, the repair
+after global route 1,509 more, both with the top's margin of 15 ps on
+estimated parasitics, and the ECO 13 on the extracted top with its margin of
+8 ps. The trial built the top again from synthesis at commit 68fb4d8 with
+``HOLD_SLACK_MARGIN`` at 8 ps instead of 15, on make-signoff-8's routed lane
+(a worktree with the lane's folder linked from that build), with the thread
+counts of ``make signoff`` (3 threads to global route, 12 for the route and
+the ECO), from 18:47:46 to 20:09:42. Sign-off's timing groups then ran on it
+(``signoff run signoff/sova_top.toml --only
+parasitics,slack,electrical,corners,clocks -j 8``, a run of its own), then
+the clock check and the four flat-timing sessions on that run's extraction
+and make-signoff-8's lane run. The other checks of sign-off (drc, lvs,
+gate-level simulation, equivalence, power, IR drop and the rest) and the
+reset and scan-flush simulations did not run on this top.
+
+==============================  ========================  ========================
+figure                          make-signoff-8 (15 ps)    hold-eco-1 (8 ps)
+==============================  ========================  ========================
+hold buffers after the tree     4,119 (300.3 um2)         2,441 (177.9 um2)
+after global route              5,628 (410.3 um2)         3,835 (279.6 um2)
+after the ECO                   5,641 (411.2 um2)         4,253 (310.0 um2)
+hold-buffer share               8.00% (fails)             6.15% (5,038.2 um2)
+global route, setup / hold      +1.15 / +8.92 ps          +0.78 / +3.64 ps
+ECO before, setup / hold        +8.3 / +2.8 ps            +32.9 / -3.4 ps
+ECO hold repair                 14 endpoints, 13 buffers  376 endpoints, 418
+ECO after, setup / hold         +9.2 / +8.3 ps            +32.1 / +6.3 ps
+sign-off setup SS / hold FF     +9.2 / +7.9 ps            +32.1 / +6.3 ps
+clock slew at TT                26.9 ps                   26.9 ps
+cclk insertion, skew            336.0, 57.2 ps            334.9, 56.5 ps
+hist_read offset (plan -30)     -27.2 ps                  -28.0 ps
+lclkN insertion, skew           488.4 to 521.3, 82.0 to   488.4 to 521.3, 82.0 to
+                                82.3 ps                   84.1 ps
+flat timing, worst              cclk +9.2, hold +0.9 ps   cclk +32.1, hold +0.9 ps
+top detailed route, ECO route   31:02, 27:13              25:02, 25:12
+wire after the route            467,326 um                463,623 um
+==============================  ========================  ========================
+
+The ECO's figures are the flow's SDC on the ECO's own extraction; the
+sign-off row is sign-off's, the clock rows the clock check's, on each run's
+extraction. In hold-eco-1 the ECO repaired 376 endpoints that the routed top
+missed by up to 3.4 ps on extraction, and every other path kept the
+narrower margin: the share fell by 1.85 points and setup at SS rose by
+23 ps, since 1,388 fewer buffers load the paths. Flat timing's worst hold
+(+0.9 ps) is inside the lanes and did not change. The top's margin is now
+8 ps in ``flow/top/config.mk``; it has not yet been through a whole
+``make signoff``.

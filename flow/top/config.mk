@@ -116,10 +116,12 @@ export SOVA_LIFT_CLOCKS    := cclk
 export SOVA_LIFT_MARGIN    := 20
 export SOVA_LIFT_FLOOR     := 30
 
-# The top repairs with wider margins, because hold repaired to 6 ps and
-# slew within the limit on global-route estimates both came out short at
-# sign-off (run record top-signoff).
-export HOLD_SLACK_MARGIN := 15
+# The top's hold margin before routing is the ECO's 8 ps. It was 15 ps,
+# since hold repaired to 6 ps on global-route estimates came out short at
+# sign-off (run record top-signoff), before the ECO repaired hold on the
+# extracted top; with the ECO, the wider margin only added buffers (trial
+# hold-eco-1, run record hold-buffers: share 8.00% at 15 ps, 6.15% at 8 ps).
+export HOLD_SLACK_MARGIN := 8
 
 # Every port that meets logic gets a buffer after the tree. Buffers that
 # slew repair adds stay through timing repair, and a last slew repair
@@ -135,6 +137,8 @@ export SOVA_LANE_EARLY_DERATE := 0.92
 export SOVA_PORT_BUFFERS     := 1
 export SKIP_BUFFER_REMOVAL   := 1
 export POST_GLOBAL_ROUTE_TCL := $(SOVA_FLOW_DIR)/scripts/top_post_grt.tcl
+# Slew is repaired 20% under the limit, since nets within it on global-route
+# estimates came out over it at sign-off (run record top-signoff).
 export SLEW_MARGIN       := 20
 
 # Capacity per layer at global routing, against 0.25 stock: the lane's set

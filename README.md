@@ -37,7 +37,9 @@ table below gives its figures; `make release` has not been run on it. Main
 adjustments on 12 threads: make-signoff-8 ran `make signoff` from an empty
 build folder in 4 h 36 min, with SIGNOFF PASS on both levels (lane 27
 checks, top 29) and the views read back, but the top's hold-buffer share
-came out at 8.00% against under 8%, so its own checks fail (open items
+came out at 8.00% against under 8%, so its own checks fail. Main now
+repairs the top's hold before routing to the ECO's margin, which gave 6.15%
+in a trial that has not been through the whole of sign-off (open items
 below). The RTL is frozen at commit c9c5a29.
 
 ## Release 1.1
@@ -110,16 +112,18 @@ clock pins, the top's power and IR drop) are estimates.
 
 ## Open items
 
-- The top's hold-buffer share on main's flow (commit 68fb4d8): 8.00%
-  (411.2 of 5,139.7 um2) in make-signoff-8, against under 8%, so that run's
-  own checks fail while sign-off passes on both levels. Under its own layer
-  adjustments the top's repair after global route, which holds every path
-  to 15 ps of hold margin on global-route parasitics, added 1,509 buffers
-  against make-signoff-7's 1,420 (7.87%). The fix under way replaces that
-  blanket margin by the ECO's hold repair on the extracted top, as run
-  record hold-buffers plans; it has not run through sign-off. Commit
-  8b3f22c (make-signoff-7) is the last flow whose `make signoff` passed
-  every check.
+- The top's hold-buffer share: 8.00% (411.2 of 5,139.7 um2) in
+  make-signoff-8 (commit 68fb4d8), against under 8%, so that run's own
+  checks fail while sign-off passes on both levels. The repairs before
+  routing held every path to 15 ps of hold margin on estimated parasitics,
+  a margin set before the ECO repaired hold on the extracted top. Main now
+  repairs to the ECO's 8 ps before routing (`flow/top/config.mk`). Trial
+  hold-eco-1 (`runs/hold-buffers.rst`) built the top so on make-signoff-8's
+  lane: share 6.15%, sign-off's timing groups pass (setup +32.1 ps at SS,
+  hold +6.3 ps at FF), and the clock check and flat timing pass; the rest of
+  sign-off, the reset and scan-flush simulations and a whole `make signoff`
+  have not run on it. Commit 8b3f22c (make-signoff-7) is the last flow
+  whose `make signoff` passed every check.
 - Time: make-signoff-8 took 4 h 36 min from an empty build folder, against
   the goal of about 4.5 h, after make-signoff-6 (6 h 32 min) and
   make-signoff-7 (6 h 04 min). What changed (`runs/make-signoff.rst`): the
