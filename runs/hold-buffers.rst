@@ -122,9 +122,12 @@ the ECO), from 18:47:46 to 20:09:42. Sign-off's timing groups then ran on it
 (``signoff run signoff/sova_top.toml --only
 parasitics,slack,electrical,corners,clocks -j 8``, a run of its own), then
 the clock check and the four flat-timing sessions on that run's extraction
-and make-signoff-8's lane run. The other checks of sign-off (drc, lvs,
-gate-level simulation, equivalence, power, IR drop and the rest) and the
-reset and scan-flush simulations did not run on this top.
+and make-signoff-8's lane run, then the four-state reset simulation and the
+scan flush (``make -k -j2 own-top-scan own-top-reset``, 20:20 to 20:33):
+reset ``PASS rtl`` and ``PASS netlist``, flush ``PASS sova_top flush``
+(21 chains, 8,284 edges, ``scan_en`` protocol pass). The other checks of
+sign-off (drc, lvs, gate-level simulation, equivalence, power, IR drop and
+the rest) did not run on this top.
 
 ==============================  ========================  ========================
 figure                          make-signoff-8 (15 ps)    hold-eco-1 (8 ps)

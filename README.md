@@ -120,9 +120,9 @@ clock pins, the top's power and IR drop) are estimates.
   repairs to the ECO's 8 ps before routing (`flow/top/config.mk`). Trial
   hold-eco-1 (`runs/hold-buffers.rst`) built the top so on make-signoff-8's
   lane: share 6.15%, sign-off's timing groups pass (setup +32.1 ps at SS,
-  hold +6.3 ps at FF), and the clock check and flat timing pass; the rest of
-  sign-off, the reset and scan-flush simulations and a whole `make signoff`
-  have not run on it. Commit 8b3f22c (make-signoff-7) is the last flow
+  hold +6.3 ps at FF), and the clock check, flat timing, the reset
+  simulation and the scan flush pass; the rest of sign-off and a whole
+  `make signoff` have not run on it. Commit 8b3f22c (make-signoff-7) is the last flow
   whose `make signoff` passed every check.
 - Time: make-signoff-8 took 4 h 36 min from an empty build folder, against
   the goal of about 4.5 h, after make-signoff-6 (6 h 32 min) and
