@@ -1,5 +1,5 @@
 # ============================================================================
-# check_clock_tree.tcl : insertion, skew and scheduled offsets at SS
+# check_clock_tree.tcl : insertion, skew and offsets at SS, derated
 # ============================================================================
 
 source [file join [file dirname [info script]] check_common.tcl]
@@ -160,10 +160,7 @@ if {[catch {
         estimate_parasitics -placement
         set parasitics "placement estimates"
     }
-    puts "Clock tree of $level in $db_file, SS, $parasitics"
-
-    # The tree is judged as built, so the 5% on-chip derate is taken off.
-    unset_timing_derate
+    puts "Clock tree of $level in $db_file, SS, $parasitics, SDC derates"
 
     # Arrivals are read as properties, which crash on a graph that no
     # search has built yet (seen after global-route estimates).

@@ -22,9 +22,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SOVA_SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(SOVA_ECO_DIR)/eco_before.spef
-unset_timing_derate
 
-# Clock check limits, ps
+# Clock check limits, ps, judged as the clock check judges them, under the
+# SDC's 5% late derate
 set insertion_limit 350.0
 set skew_limit      80.0
 set margin          $::env(SOVA_CLOCK_ECO_MARGIN)

@@ -91,13 +91,14 @@ export SOVA_GATE_CELL := ICGx4_ASAP7_75t_L
 # cclk's skew at 81.3 ps. For the lane clocks the target is the latest leaf,
 # and the lane's pin is delayed while its latest register stays within
 # 550 ps of the pin, 10 ps inside the insertion limit. cclk's tree starts at
-# a BUFx16f beside its pin (run record top-cts).
+# a BUFx16f beside its pin (run record top-cts), in SLVT, since its delay
+# lies in every cclk sink's insertion and no clock ECO swap reaches it.
 export SOVA_CLOCK_DRIVER_SLEW := 40
 export SOVA_BALANCE_WINDOW    := 10
 export SOVA_BALANCE_TO_LATEST := lclk0 lclk1 lclk2 lclk3
 export SOVA_LANE_LATEST       := 550
 export SOVA_CLOCK_ROOT_PORTS  := cclk
-export SOVA_CLOCK_ROOT_CELL   := BUFx16f_ASAP7_75t_L
+export SOVA_CLOCK_ROOT_CELL   := BUFx16f_ASAP7_75t_SL
 
 # Clock wires are estimated as M7 before routing, because M5's figures put
 # the routed arrivals 32 to 64 ps early (run record top-cts).

@@ -86,11 +86,12 @@ module sova_lane_config #(
   logic              swap_request;
   logic              copy;
   logic              pending;
+  logic              waiting;
   logic [2:0]        copied;
   logic [7:0]        swaps;
 
   assign swap_request = write_request && address == 8'h00 && data[0];
-  assign copy = block_next && (pending || swap_request);
+  assign copy = block_next && (waiting || swap_request);
 
   for (genvar k = 0; k < 32; k++) begin : g_map
     localparam logic [15:0] RESET_MAP = {8'd4, 8'(8 * (k % 4) + 2)};
@@ -118,9 +119,22 @@ module sova_lane_config #(
   // Swap status
   // ==========================================================================
   // The active set is loaded three cycles before the block's first LLRs
-  // leave, when that row enters the map units. SWAP_PENDING and the swap
-  // count follow in the output cycle itself, and a request that arrives in
-  // between is merged with the copy already made.
+  // leave, when that row enters the map units, and SWAP_PENDING and the swap
+  // count follow in the output cycle itself. A request in between is kept in
+  // waiting for the next copy, so SWAP_PENDING stays set through that output
+  // cycle.
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      waiting <= 1'b0;
+    end
+    else if (copy) begin
+      waiting <= 1'b0;
+    end
+    else if (swap_request) begin
+      waiting <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -131,11 +145,13 @@ module sova_lane_config #(
     else begin
       copied <= {copied[1:0], copy};
       if (copied[2]) begin
-        pending <= 1'b0;
         swaps <= swaps + 8'd1;
       end
-      else if (swap_request) begin
+      if (swap_request) begin
         pending <= 1'b1;
+      end
+      else if (copied[2] && !waiting) begin
+        pending <= 1'b0;
       end
     end
   end

@@ -402,8 +402,10 @@ module sova_lock (
       validation_windows <= 1'b0;
       last_half          <= half;
     end else if (!lane_rst_n) begin
+      // A boundary passed in reset retires an epoch that the reset touched,
+      // and last_half follows half, so no new-epoch word comes to clear it.
       epoch_valid        <= 1'b0;
-      retired_valid      <= retired_valid & ~validation_open;
+      retired_valid      <= retired_valid & ~validation_open & ~epoch_boundary;
       validation_open    <= 1'b0;
       validation_windows <= 1'b0;
       last_half          <= half;

@@ -274,7 +274,11 @@ module lane_check_tb #(
                (errors == 0) != negative ? "PASS" : "FAIL", name, lines, taps, events, errors, note);
     end
 
-    if ((errors == 0) != negative) begin
+    tally((errors == 0) != negative);
+  endtask
+
+  task automatic tally(input bit passed);
+    if (passed) begin
       passed_count++;
     end
     else begin
@@ -370,6 +374,201 @@ module lane_check_tb #(
   endtask
 
   // ==========================================================================
+  // Swap request after the copy
+  // ==========================================================================
+  // Block starts fall in output cycles 22k + L. The first request comes 12
+  // cycles ahead of block 4, SHADOW_8 is written lead cycles ahead of it and
+  // the second request follows one cycle after the write. Every request is
+  // served by the first block start at least four cycles later, and a copy
+  // holds every shadow write made at least five cycles before it. Reads stay
+  // three cycles clear of the block starts, because a read near a copy may
+  // return the word from before or after it.
+
+  localparam int LATENCY = 2 * WINDOW_DEPTH + 132;
+  localparam logic [15:0] WRITTEN_MAP = 16'h0313;
+  localparam logic [7:0]  NO_READ = 8'hFF;
+
+  int swap_start;
+  int swap_request [2];
+  int swap_write;
+
+  function automatic int served_at(input int request);
+    int start;
+
+    start = LATENCY;
+    while (start < request + 4) start += 22;
+    return start;
+  endfunction
+
+  function automatic int swaps_by(input int cycle);
+    int first;
+    int second;
+    int count;
+
+    first = served_at(swap_request[0]);
+    second = served_at(swap_request[1]);
+    count = 0;
+    if (first <= cycle) count++;
+    if (second != first && second <= cycle) count++;
+    return count;
+  endfunction
+
+  function automatic bit pending_at(input int cycle);
+    for (int r = 0; r < 2; r++) begin
+      if (swap_request[r] < cycle && cycle < served_at(swap_request[r])) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit written_active(input int cycle);
+    int start;
+
+    for (int r = 0; r < 2; r++) begin
+      start = served_at(swap_request[r]);
+      if (start <= cycle && swap_write <= start - 5) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [7:0] read_address(input int cycle);
+    int offset;
+
+    offset = cycle - swap_start;
+    if (offset == -10) return 8'h01;
+    if (offset == -8) return 8'h68;
+    if (offset % 2 == 1 && ((offset >= 3 && offset <= 17) || (offset >= 25 && offset <= 63))) begin
+      return offset % 4 == 1 ? 8'h01 : 8'h68;
+    end
+    return NO_READ;
+  endfunction
+
+  function automatic logic [5:0] mapped_llr(input logic [15:0] map, input logic [6:0] reliability,
+                                            input logic bit_value);
+    int segment;
+    int magnitude;
+
+    segment = int'(reliability) / 32;
+    magnitude = int'($signed(map[7:0])) +
+                ((int'($signed(map[15:8])) * (int'(reliability) - 32 * segment - 8)) >>> 4);
+    if (magnitude < 0) magnitude = 0;
+    if (magnitude > 31) magnitude = 31;
+    return bit_value ? 6'(-magnitude) : 6'(magnitude);
+  endfunction
+
+  task automatic run_swap_after_copy(input int reset_cycles, input int lead);
+    int          cycle;
+    int          symbol;
+    int          reads;
+    int          written_taps;
+    logic [7:0]  address;
+    logic [31:0] expected_word;
+    logic [15:0] map [32];
+    logic [1:0]  level;
+    logic [6:0]  reliability_msb;
+    logic [6:0]  reliability_lsb;
+    int          msb_index;
+    int          lsb_index;
+    logic [11:0] expected_pair;
+    string       name;
+
+    swap_start = 22 * 4 + LATENCY;
+    swap_request[0] = swap_start - 12;
+    swap_write = swap_start - lead;
+    swap_request[1] = swap_write + 1;
+    name = $sformatf("swap_after_copy, write in cycle %0d, requests in cycles %0d and %0d, block start %0d",
+                     swap_write, swap_request[0], swap_request[1], swap_start);
+    errors = 0;
+    reads = 0;
+    written_taps = 0;
+
+    @(negedge lclk);
+    rst_n = 1'b0;
+    cfg_valid = 1'b0;
+    cfg_write = 1'b0;
+    repeat (reset_cycles) @(negedge lclk);
+    rst_n = 1'b1;
+
+    for (int step = 1; step <= swap_start + 70; step++) begin
+      @(negedge lclk);
+      cycle = step - 4;
+
+      // read data of the request two cycles back
+      address = read_address(cycle - 2);
+      if (address != NO_READ) begin
+        if (address == 8'h01) begin
+          expected_word = {16'd0, 8'(swaps_by(cycle)), 7'd0, pending_at(cycle)};
+        end
+        else begin
+          expected_word = {16'd0, written_active(cycle) ? WRITTEN_MAP : 16'h0402};
+        end
+        if (cfg_rdata != expected_word) begin
+          mismatch($sformatf("read of 0x%02h", address), cycle - 2, 64'(cfg_rdata), 64'(expected_word));
+        end
+        reads++;
+      end
+
+      // tapped LLRs against the active set of their block
+      if (tap_valid) begin
+        for (int m = 0; m < 32; m++) begin
+          map[m] = {8'd4, 8'(8 * (m % 4) + 2)};
+        end
+        if (written_active(cycle - 1)) begin
+          map[8] = WRITTEN_MAP;
+        end
+        symbol = llr_tap[0] ? 0 : llr_tap[1] ? 1 : 2;
+        level = tap_data[15:14];
+        reliability_msb = tap_data[13:7];
+        reliability_lsb = tap_data[6:0];
+        msb_index = 8 * int'(level) + int'(reliability_msb) / 32;
+        lsb_index = 8 * int'(level) + 4 + int'(reliability_lsb) / 32;
+        expected_pair = {mapped_llr(map[msb_index], reliability_msb, level[1]),
+                         mapped_llr(map[lsb_index], reliability_lsb, level[1] ^ level[0])};
+        if (llr_data[12 * symbol +: 12] != expected_pair) begin
+          mismatch("tapped llr_data", cycle - 1, 64'(llr_data[12 * symbol +: 12]), 64'(expected_pair));
+        end
+        if (written_active(cycle - 1) && msb_index == 8) begin
+          written_taps++;
+        end
+      end
+
+      // random traffic at full rate
+      smp_valid = 1'b1;
+      smp_data = 18'($urandom);
+
+      // requests
+      cfg_valid = 1'b0;
+      cfg_write = 1'b0;
+      if (cycle == swap_request[0] || cycle == swap_request[1]) begin
+        cfg_valid = 1'b1;
+        cfg_write = 1'b1;
+        cfg_addr = 8'h00;
+        cfg_wdata = 32'd1;
+      end
+      else if (cycle == swap_write) begin
+        cfg_valid = 1'b1;
+        cfg_write = 1'b1;
+        cfg_addr = 8'h48;
+        cfg_wdata = 32'(WRITTEN_MAP);
+      end
+      else if (read_address(cycle) != NO_READ) begin
+        cfg_valid = 1'b1;
+        cfg_addr = read_address(cycle);
+      end
+    end
+    cfg_valid = 1'b0;
+    cfg_write = 1'b0;
+
+    // the written map must have reached the LLRs
+    if (written_taps == 0) begin
+      mismatch("taps through the written SHADOW_8", swap_start + 65, 64'd0, 64'd1);
+    end
+
+    $display("%s %s: %0d reads, %0d taps through the written map, %0d mismatches",
+             errors == 0 ? "PASS" : "FAIL", name, reads, written_taps, errors);
+    tally(errors == 0);
+  endtask
+
+  // ==========================================================================
   // Scenario list
   // ==========================================================================
 
@@ -380,6 +579,7 @@ module lane_check_tb #(
     int    move;
     int    flip;
     int    negative;
+    int    lead;
 
     if (!$value$plusargs("cases=%s", path)) begin
       path = "tests/cases";
@@ -398,6 +598,17 @@ module lane_check_tb #(
       void'($value$plusargs($sformatf("flip%0d=%%d", index), flip));
       // keys end in '=' so that index 1 does not match index 10
       void'($value$plusargs($sformatf("negative%0d=%%d", index), negative));
+      if (name == "swap_after_copy") begin
+        lead = 0;
+        void'($value$plusargs($sformatf("lead%0d=%%d", index), lead));
+        if (lead < 1 || lead > 7) begin
+          $display("FAIL %s: lead %0d outside 1 to 7", name, lead);
+          failed_count++;
+          continue;
+        end
+        run_swap_after_copy(index == 0 ? 8 : 20 + index * 7, lead);
+        continue;
+      end
       load(path, name);
       if (move > 0) begin
         move_swap(move);

@@ -6,12 +6,13 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/lane_rtl
+rtl=${RTL_ROOT:-$root/rtl}
+out=${LANE_OUT:-$root/build/lane_rtl}
 threads=${THREADS:-3}
 cases=${CASES:-$root/tests/cases}
 mkdir -p "$out"
 
-sources="$root/tests/lane/ICGx1_ASAP7_75t_R.sv $root/rtl/common/sova_clock_gate.sv $root/rtl/lane/*.sv $root/tests/lane/lane_check_tb.sv"
+sources="$root/tests/lane/ICGx1_ASAP7_75t_R.sv $rtl/common/sova_clock_gate.sv $rtl/lane/*.sv $root/tests/lane/lane_check_tb.sv"
 
 passed=0
 failed=0
@@ -19,7 +20,9 @@ failed=0
 # Each item is a scenario name followed by options: cut=N ends the run at
 # cycle N and resets the lane in mid-traffic, move=N puts the swap request
 # in cycle N, flip=N corrupts the model output of cycle N, and negative=1
-# expects the run to fail.
+# expects the run to fail. Scenario swap_after_copy has no vectors. It
+# writes SHADOW_8 lead=N cycles before a block start and requests a second
+# swap one cycle later.
 run_depth() {
   depth=$1
   shift
@@ -68,7 +71,8 @@ run_depth() {
 run_depth 8 full/cut=1234 gaps noisy targets swap spanlow spanhigh clean full \
   swap/move=1002 swap/move=1003/negative=1 clean/flip=600/negative=1
 run_depth 10 depth10
-run_depth 12 depth12
+run_depth 12 depth12 swap_after_copy/lead=4 swap_after_copy/lead=3 swap_after_copy/lead=2 \
+  swap_after_copy/lead=1 swap_after_copy/lead=5
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
