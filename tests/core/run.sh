@@ -7,24 +7,35 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-BUILD=build/core_rtl
+# CORE_RTL and CORE_BUILD run the checks on another RTL tree
+RTL=${CORE_RTL:-rtl}
+BUILD=${CORE_BUILD:-build/core_rtl}
 JOBS=2
 mkdir -p $BUILD
 
-RTL_FILES="rtl/top/sova_core.sv
-           rtl/top/sova_delay_line.sv
-           rtl/top/sova_lock.sv
-           rtl/top/sova_hist_bank.sv
-           rtl/top/sova_fit.sv
-           rtl/top/sova_core_regs.sv
-           rtl/top/sova_epoch.sv
-           rtl/common/sova_ram_delay.sv
-           rtl/common/sova_ram_bank.sv
-           rtl/common/sova_clock_gate.sv"
+RTL_FILES="$RTL/top/sova_core.sv
+           $RTL/top/sova_delay_line.sv
+           $RTL/top/sova_lock.sv
+           $RTL/top/sova_hist_bank.sv
+           $RTL/top/sova_fit.sv
+           $RTL/top/sova_core_regs.sv
+           $RTL/top/sova_epoch.sv
+           $RTL/common/sova_ram_delay.sv
+           $RTL/common/sova_ram_bank.sv
+           $RTL/common/sova_clock_gate.sv"
 MODELS="tests/core/fakeram_256x64.sv
         tests/core/fakeregfile_128x64.sv
         tests/core/ICGx1_ASAP7_75t_R.sv"
 FIT_CASES="mixed saturated sparse below_lane"
+
+# lane 1 reset as name:words before the epoch's last word:length in words:fits checked
+LANE_RESET_CASES="cross_2:2:64:2
+                  cross_4:4:64:2
+                  cross_15:15:64:2
+                  cross_27:27:64:2
+                  cross_60:60:64:2
+                  inside:300:64:2
+                  whole:100:8200:3"
 
 passed=0
 failed=0
@@ -130,6 +141,22 @@ step_abort() {
   echo $1/run_fit_abort/sim.log
 }
 
+# $3 case name from LANE_RESET_CASES
+step_lane_reset() {
+  local run=$1/run_lane_reset_$3
+  local fields
+  fields=($(echo $LANE_RESET_CASES | tr ' ' '\n' | grep "^$3:" | tr ':' ' '))
+  mkdir -p $run
+  if [ ${#fields[@]} -ne 4 ]; then
+    echo "FAIL no lane reset case $3" > $run/sim.log
+  else
+    timeout 600 $1/core/tb_core +scenario=lane_reset +target_lane=1 +epoch_words=8000 \
+      +reset_before=${fields[1]} +reset_length=${fields[2]} +fits=${fields[3]} \
+      +out=$run > $run/sim.log 2>&1
+  fi
+  echo $run/sim.log
+}
+
 # $3 stream name, lock or epoch
 step_stream() {
   local run=$1/run_$3
@@ -156,7 +183,7 @@ MUTANTS=(
   "sova_lock.sv|s/(arrival_words <= 14'd256)/(arrival_words <= 14'd255)/|lock"
   "sova_lock.sv|s/assign stay               = hunt_fail \& ~lag_exceeds;/assign stay               = 1'b0;/|lock"
   "sova_lock.sv|s/16'sd1020/16'sd1021/|edge"
-  "sova_delay_line.sv|s/pack\[16 \* tap_count\[1:0\] +: 16\]/pack[16 * (3 - tap_count[1:0]) +: 16]/|lock"
+  "sova_delay_line.sv|s/pack\[16 \* q +: 16\]/pack[16 * (3 - q) +: 16]/|lock"
   "sova_lock.sv|s/retired_valid <= retired_valid \& ~late_window;/retired_valid <= retired_valid;/|epoch"
   "sova_epoch.sv|s/33'(word_total) + 33'd1) >= 33'(epoch_words)/33'(word_total)) >= 33'(epoch_words)/|epoch"
   "sova_fit.sv|s/return {exponent, padded\[exponent +: 4\]};/return {exponent, padded[exponent + 1 +: 4]};/|fit_mixed"
@@ -166,6 +193,7 @@ MUTANTS=(
   "sova_core_regs.sv|s/fit_done_flag <= fit_done | (fit_done_flag \& ~(write_core/fit_done_flag <= fit_done | (fit_done_flag \& (write_core/|fit_saturated"
   "sova_core_regs.sv|s/hunt_threshold <= 16'd240;/hunt_threshold <= 16'd241;/|registers"
   "sova_core_regs.sv|s/      reg_done        <= 1'b0;//|four_state"
+  "sova_lock.sv|s/ \& ~epoch_boundary;/;/|lane_reset_cross_15"
 )
 
 run_step() {
@@ -176,6 +204,7 @@ run_step() {
     bank)       step_bank "$1" "$2" ;;
     registers)  step_registers "$1" "$2" ;;
     fit_abort)  step_abort "$1" "$2" ;;
+    lane_reset_*) step_lane_reset "$1" "$2" "${3#lane_reset_}" ;;
     fit_*)      step_fit "$1" "$2" "${3#fit_}" ;;
     lock|epoch|edge) step_stream "$1" "$2" "$3" ;;
   esac
@@ -239,6 +268,10 @@ record fit_abort "$(step_abort $BUILD "")"
 record lock "$(step_stream $BUILD "" lock)"
 record epoch "$(step_stream $BUILD "" epoch)"
 record edge "$(step_stream $BUILD "" edge)"
+for entry in $LANE_RESET_CASES; do
+  name=${entry%%:*}
+  record lane_reset_$name "$(step_lane_reset $BUILD "" $name)"
+done
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

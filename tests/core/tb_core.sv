@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // tb_core.sv
-// Core testbench: streams, fit cases, registers
+// Core testbench: streams, fit cases, lane resets, registers
 // ----------------------------------------------------------------------------
 
 module tb_core;
@@ -52,6 +52,14 @@ module tb_core;
   logic [7:0]  seen_addr [4][64];
   logic [31:0] seen_data [4][64];
   int          seen_count [4];
+
+  // lane reset scenario settings
+  int          epoch_words  = 8000;
+  int          target_lane  = 1;
+  int          reset_epoch  = 1;
+  int          reset_before = 16;
+  int          reset_length = 64;
+  int          fits_checked = 2;
 
   always #1 clk = ~clk;
 
@@ -494,6 +502,179 @@ module tb_core;
   endtask
 
   // ==========================================================================
+  // Lane reset scenario
+  // ==========================================================================
+
+  // Words come in about nine cycles of 16, the full tap rate of the lanes,
+  // and a word cycle carries a tap on every lane. Each word has the bits of
+  // the tap sent WORD_DELAY words before, with one flip in about 32. The
+  // target lane sends no taps while it is in reset, and the words keep
+  // flowing.
+  localparam int WORD_DELAY = 12;
+
+  logic   streaming = 1'b0;
+  longint stream_words = 0;
+  int     boundaries_seen = 0;
+  int     boundaries_in_reset = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && streaming && dut.boundary) begin
+      boundaries_seen <= boundaries_seen + 1;
+      if (!lane_rst_n[target_lane]) begin
+        boundaries_in_reset <= boundaries_in_reset + 1;
+      end
+    end
+  end
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    return value ^ (value << 5);
+  endfunction
+
+  // the target lane is in reset from word first_word to word last_word - 1
+  task automatic drive_reset_stream(input longint first_word, input longint last_word);
+    logic [31:0] random;
+    logic [1:0]  levels [4][64];
+    logic        sent   [4][64];
+    logic        in_reset;
+    int          slot;
+    int          past;
+
+    random = 32'h2545_f491;
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 0; k < 64; k++) begin
+        levels[n][k] = 2'd0;
+        sent[n][k]   = 1'b0;
+      end
+    end
+    stream_words = 0;
+    streaming    = 1'b1;
+    while (streaming) begin
+      @(negedge clk);
+      slot     = int'(stream_words % 64);
+      past     = (slot + 64 - WORD_DELAY) % 64;
+      in_reset = stream_words >= first_word && stream_words < last_word;
+      stream_rst_n              = 4'hf;
+      stream_rst_n[target_lane] = ~in_reset;
+      random    = next_random(random);
+      tap_valid = '0;
+      tap_data  = '0;
+      fec_valid = 1'b0;
+      if (random[3:0] >= 4'd9) begin
+        continue;
+      end
+
+      // taps
+      for (int n = 0; n < 4; n++) begin
+        random = next_random(random);
+        sent[n][slot] = !(in_reset && n == target_lane);
+        levels[n][slot] = random[1:0];
+        if (sent[n][slot]) begin
+          tap_valid[n] = 1'b1;
+          tap_data[16 * n +: 16] = {random[1:0], random[8:2], random[15:9]};
+        end
+      end
+
+      // corrected word
+      fec_valid = 1'b1;
+      for (int n = 0; n < 4; n++) begin
+        random = next_random(random);
+        if (sent[n][past]) begin
+          fec_dec[2 * n +: 2] = {levels[n][past][1], ^levels[n][past]};
+          if (random[4:0] == 5'd0) begin
+            fec_dec[2 * n + int'(random[5])] = ~fec_dec[2 * n + int'(random[5])];
+          end
+        end else begin
+          fec_dec[2 * n +: 2] = random[1:0];
+        end
+      end
+      stream_words++;
+    end
+    tap_valid    = '0;
+    tap_data     = '0;
+    fec_valid    = 1'b0;
+    stream_rst_n = 4'hf;
+  endtask
+
+  // Epoch 0 is fitted on every lane. The target lane's reset starts
+  // reset_before words ahead of the last word of epoch reset_epoch and lasts
+  // reset_length words. Every epoch it overlaps must end in result 2 with no
+  // channel writes.
+  task automatic run_lane_reset();
+    logic [31:0] status [4];
+    longint      first_word;
+    longint      last_word;
+    int          fitted [4];
+    int          want_in_reset;
+    int          guard;
+
+    reset_core();
+    reg_wr(16'h0008, 32'(epoch_words));
+    reg_wr(16'h000c, 32'd128);
+    reg_wr(16'h0010, 32'd100);
+    reg_wr(16'h0014, 32'd64);
+    reg_wr(16'h0018, 32'd3);
+    reg_wr(16'h0020, 32'd2);
+    reg_wr(16'h0024, 32'd1);
+    reg_wr(16'h0000, 32'h7);
+
+    first_word = longint'(reset_epoch + 1) * epoch_words - 1 - reset_before;
+    last_word  = first_word + reset_length;
+    fitted     = '{0, 0, 0, 0};
+    $fdisplay(log_file, "G %0d", cycle);
+
+    fork
+      drive_reset_stream(first_word, last_word);
+      begin
+        for (int fit = 0; fit < fits_checked; fit++) begin
+          guard = 0;
+          while (!irq && guard < 4 * epoch_words + 40000) begin
+            @(negedge clk);
+            guard++;
+          end
+          check($sformatf("irq after fit %0d", fit), 64'(irq), 64'd1);
+          wait_engine_idle();
+          for (int n = 0; n < 4; n++) begin
+            reg_rd(16'(16'h0050 + 4 * n), status[n]);
+          end
+          $display("fit %0d: results %0d %0d %0d %0d, lane %0d writes %0d", fit, status[0][2:0],
+                   status[1][2:0], status[2][2:0], status[3][2:0], target_lane, lane_writes[target_lane]);
+          for (int n = 0; n < 4; n++) begin
+            int want;
+            want = (n == target_lane && first_word < longint'(fit + 1) * epoch_words &&
+                    last_word > longint'(fit) * epoch_words) ? 2 : 1;
+            if (want == 1) begin
+              fitted[n]++;
+            end
+            check($sformatf("fit %0d FIT_STATUS%0d result", fit, n), 64'(status[n][2:0]), 64'(want));
+            check($sformatf("fit %0d FIT_STATUS%0d fits", fit, n), 64'(status[n][15:8]), 64'(fitted[n]));
+            check($sformatf("fit %0d lane %0d writes", fit, n), 64'(lane_writes[n]), (want == 1) ? 64'd33 : 64'd0);
+          end
+          reg_wr(16'h0028, 32'd1);
+          repeat (4) @(negedge clk);
+        end
+        streaming = 1'b0;
+      end
+    join
+
+    // the reset must have held over the boundaries it was placed across
+    want_in_reset = 0;
+    for (int epoch = 0; epoch < fits_checked; epoch++) begin
+      longint last;
+      last = longint'(epoch + 1) * epoch_words - 1;
+      if (last >= first_word && last < last_word) begin
+        want_in_reset++;
+      end
+    end
+    check("boundaries passed in reset", 64'(boundaries_in_reset), 64'(want_in_reset));
+    $display("lane %0d reset for words %0d to %0d, %0d of %0d boundaries in reset",
+             target_lane, first_word, last_word - 1, boundaries_in_reset, boundaries_seen);
+    $fdisplay(log_file, "E %0d", cycle);
+  endtask
+
+  // ==========================================================================
   // Register scenario
   // ==========================================================================
 
@@ -575,11 +756,19 @@ module tb_core;
     void'($value$plusargs("reset_lane=%d", reset_lane));
     void'($value$plusargs("reset_write=%d", reset_write));
     void'($value$plusargs("early_lane=%d", early_lane));
+    void'($value$plusargs("epoch_words=%d", epoch_words));
+    void'($value$plusargs("target_lane=%d", target_lane));
+    void'($value$plusargs("reset_epoch=%d", reset_epoch));
+    void'($value$plusargs("reset_before=%d", reset_before));
+    void'($value$plusargs("reset_length=%d", reset_length));
+    void'($value$plusargs("fits=%d", fits_checked));
     log_file = $fopen({out_dir, "/log.txt"}, "w");
     repeat (4) @(negedge clk);
 
     if (scenario == "stream") begin
       run_stream(out_dir);
+    end else if (scenario == "lane_reset") begin
+      run_lane_reset();
     end else if (scenario == "fit") begin
       if (!$value$plusargs("case=%s", fit_file)) begin
         $display("ERROR no +case");
