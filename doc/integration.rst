@@ -204,8 +204,9 @@ clock      corner  min    mean    max     min    mean    max     mean
 Every figure comes from make-signoff-5. The first six columns were measured
 on the routed top and lane with sign-off's extraction, which gives the same
 parasitics at every corner, and without on-chip derates
-(``scripts/clock_arrivals.tcl``). At SS the latest arrivals equal the
-insertion delays that the project's clock-tree check reported in that run.
+(``scripts/clock_arrivals.tcl``). The project's clock-tree check reads the same
+arrivals at SS under the SDC's 5% late derate, so its insertion delays are 5%
+above the latest arrivals here.
 The twelve SRAM clock pins on ``cclk`` arrive at 285.8 to 313.5 ps at SS,
 215.1 to 237.7 ps at TT and 176.0 to 196.0 ps at FF. These rest on the SRAMs'
 typical view and are estimates.
@@ -430,7 +431,8 @@ description, section 3). A start-up follows the steps below.
 
 1. Release the resets. HOST_STATUS reads 0 in bits 0 to 4 once every domain is
    out of reset as seen on ``hclk``. CORE_STATUS.CLEAR_BUSY reads 1 until the
-   histogram banks are cleared, and counting waits for it.
+   histogram banks are cleared, and counting waits for it. A lane whose reset
+   ends after the core's has its first epoch skipped.
 2. Set the branch-metric targets TARGET\ :sub:`m` of each lane, if they differ
    from their reset values, while the lane carries no valid samples. Hold
    ``smpN_valid`` low for at least 150 lane cycles (the pin-to-pin latency at
@@ -438,7 +440,8 @@ description, section 3). A start-up follows the steps below.
 3. Write the initial maps into SHADOW\ :sub:`k`, k = 0 to 31, if they differ
    from the reset maps (m = r div 4).
 4. Request a swap by writing 1 to LANE_CTRL. The shadow set is copied into the
-   active set at the next block start. Once it is, LANE_STATUS.SWAP_PENDING
+   active set at the first block start at least four lane cycles after the
+   request (specification, section 3.6). Once it is, LANE_STATUS.SWAP_PENDING
    reads 0 and the swaps-done count of LANE_STATUS has grown by one.
 5. Set the lock and fit parameters: LOCK_WINDOW, LOCK_HUNT, LOCK_HOLD,
    LOCK_FAILS, EPOCH_WORDS (at least 4 W + 512), FIT_SCALE, FIT_MIN_BIN and
@@ -449,7 +452,9 @@ description, section 3). A start-up follows the steps below.
    interrupt, read FIT_STATUS0 to FIT_STATUS3 and LOCK_STATUS0 to LOCK_STATUS3,
    and write 1 to IRQ_STATUS bit 0 to clear it.
 
-Shadow maps must not be written by the host while CORE_STATUS.FIT_BUSY is set.
+Shadow maps and the fit settings (FIT_SCALE, FIT_MIN_BIN, FIT_MIN_LANE) must not
+be written by the host while CORE_STATUS.FIT_BUSY is set. A fit setting written
+then may give the lane being fitted maps that follow neither value.
 
 8 Known limitations
 ===================

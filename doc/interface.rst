@@ -101,7 +101,8 @@ In the lane region, the lane is ``haddr[11:10]`` and the lane register word addr
 ``cfg_addr`` is ``haddr[9:2]``. In the counter region, the bank is ``haddr[12:10]``
 (bank 2N is lane N's MSB bank, 2N + 1 its LSB bank), the entry is ``haddr[9:3]``
 and ``haddr[2]`` selects the agreement count (0) or the error count (1). Counters
-are read-only. An address outside these regions reads as zero and ignores
+are read-only. Writes to counters and read-only registers are answered OKAY
+and have no effect. An address outside these regions reads as zero and ignores
 writes. A transfer whose size is not 32 bits ends in ERROR with no effect.
 
 4 Core registers
@@ -121,7 +122,7 @@ offset  name              access  fields                                     res
 0x010   LOCK_HUNT         RW      15:0 Th, hunt threshold                    240
 0x014   LOCK_HOLD         RW      15:0 Tk, hold threshold                    192
 0x018   LOCK_FAILS        RW      7:0 N, failed windows before HUNT          3
-0x01C   FIT_SCALE         RW      7:0 scale of the bin LLR                   64
+0x01C   FIT_SCALE         RW      7:0 scale of the bin LLR, unsigned         64
 0x020   FIT_MIN_BIN       RW      31:0 least count of a bin                  16
 0x024   FIT_MIN_LANE      RW      31:0 least count of a lane                 1024
 0x028   IRQ_STATUS        W1C     0 FIT_DONE                                 0
@@ -131,13 +132,19 @@ offset  name              access  fields                                     res
         (+4N)
 ======  ================  ======  =========================================  ===========
 
-COUNT_EN enables counting and epochs. FIT_EN lets the fitting engine run at the
-end of each epoch. The last fit result of a lane is 0 (none yet), 1 (fitted and
-swapped), 2 (skipped, epoch invalid), 3 (skipped, below ``FIT_MIN_LANE``) or 4
-(aborted by a reset or a channel error). The fits-done count counts results of
-1. EPOCH_VALID reads 1 after a reset, since a new epoch is valid until an event
-marks it (specification, section 4.6). EPOCH_WORDS must be at least 4 W + 512,
-and an epoch shorter than the fit and clear of the previous one is lengthened.
+Offsets and bits that the table does not list read as zero and ignore writes.
+COUNT_EN enables counting and epochs. Clearing COUNT_EN pauses counting and the
+epoch's word count, which go on when it is set again. FIT_EN lets the fitting
+engine run at the end of each epoch. Clearing FIT_EN lets a fit in progress
+finish. With FIT_EN low, the retired half is cleared without a fit.
+
+The last fit result of a lane is 0 (none yet), 1 (fitted and swapped), 2
+(skipped, epoch invalid), 3 (skipped, below ``FIT_MIN_LANE``) or 4 (aborted by a
+reset or a channel error). Where more than one applies, 2 comes before 3, and 3
+before 4. The fits-done count counts results of 1. EPOCH_VALID reads 1 after a
+core reset and 0 after a reset of the lane, until the lane's next epoch begins
+(specification, section 4.6). EPOCH_WORDS must be at least 4 W + 512, and an
+epoch shorter than the fit and clear of the previous one is lengthened.
 
 5 Lane registers
 ================
@@ -196,22 +203,27 @@ swap request during a host access     The request is a write on the channel, so 
                                       or the host's transfer waits for it. A host
                                       write served before the request is in its
                                       copy.
-swap request while one is pending     Merged with it, one copy at the next block      ``config``
-                                      start. A request that lands in the cycle of a
-                                      copy or in the three lane cycles after it is
-                                      merged with that copy, which holds every write
-                                      made before the request, and the swap count
-                                      grows once.
-shadow write while a swap is pending  The write is in the copy if ``cfg_valid``       none
-                                      carried it at least five lane cycles before
-                                      the copy's block start, and otherwise waits
-                                      for the next swap. The host cannot see block
-                                      starts, so the order is free.
+swap request while one is pending     Served by the copy at the first block start     ``config``
+                                      whose first LLRs are launched at least four
+                                      ``lclk`` edges after the edge that captures
+                                      the request (specification, section 3.6).
+                                      Requests served at one block start are merged
+                                      into its copy, and the swap count grows once.
+                                      A request too late for the pending copy waits
+                                      for the next one, with SWAP_PENDING held at 1.
+                                      The copy that serves a request holds every
+                                      shadow write captured before it.
+shadow write while a swap is pending  The write is in the copy if it was captured at  none
+                                      least five ``lclk`` edges before the edge that
+                                      launches the first LLRs of the copy's block,
+                                      and otherwise waits for the next swap. The
+                                      host cannot see block starts, so the order is
+                                      free.
 host read of a lane during a copy     A read of ACTIVE\ :sub:`k` or LANE_STATUS       none
                                       returns the whole word as it stood before or
                                       after the copy. SWAP_PENDING falls and the
-                                      swap count grows in one cycle, three cycles
-                                      after the copy.
+                                      swap count grows in one cycle, the cycle of
+                                      the copy (specification, section 3.6).
 bank read during increments           Increments own a bank's read port, so a host    ``counters``
                                       or engine read waits for a cycle without an
                                       increment on that bank, and a run of corrected
@@ -235,9 +247,14 @@ host read of a half being cleared     Returns the count before the clear, or zer
                                       is free.
 FIT_DONE and its clear in one cycle   The new FIT_DONE wins, and IRQ_STATUS stays     none
                                       set.
-core setting written while in use     Takes effect in the next core cycle, also       none
-                                      within an epoch, a lock window or a fit in
-                                      progress.
+core setting written while in use     Takes effect in the next core cycle, and        none
+                                      LOCK_WINDOW in the one after, also within an
+                                      epoch or a lock window. A window,
+                                      epoch or fail count that has already reached a
+                                      lowered setting ends at its next word, or
+                                      returns to HUNT at its next failed window. For
+                                      the fit settings during a fit, see the
+                                      integration guide, section 7.
 access during a lane reset            ERROR on AHB with no effect. An engine write    ``reset_lane``,
                                       is abandoned and the lane's fit is aborted      ``slip``
                                       (result 4).

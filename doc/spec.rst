@@ -186,12 +186,16 @@ m = r div 4.
 The lane holds an active and a shadow parameter set. Writes go to the shadow set.
 A swap request copies the whole shadow set into the active set at the start of
 an output block, that is in the output cycle that carries the first payload
-symbol of a block (input cycle c = 22k, output cycle 22k + L\ :sub:`lane`). The
-copy takes effect at the first such cycle at least 4 cycles after the cycle in
-which ``cfg_valid`` carries the request, so that no block is mapped with two sets.
-The status bit ``SWAP_PENDING`` is set from the cycle after the request until
-that cycle. A request while one is pending is merged with it, and a request in
-the cycle of a copy starts a new swap.
+symbol of a block (input cycle c = 22k, output cycle 22k + L\ :sub:`lane`), so
+that no block is mapped with two sets. The swap rules count ``lclk`` edges from
+the edge that captures a request to the launch edge, the edge that launches a
+block's first LLRs. Each request is served by the copy at the first block start
+whose launch edge is at least four edges after the request's capture edge, and
+the requests served at one block start share its copy. A copy holds every shadow
+write captured at least five edges before its launch edge. The status bit
+``SWAP_PENDING`` is set at the edge after the capture edge and falls at the launch
+edge of the copy, unless a request captured before that edge is left for the
+next copy. The swap count grows by one at the launch edge of every copy.
 
 3.7 Tap
 -------
@@ -270,7 +274,8 @@ HUNT window, matches < Th     r = r - 1 (the lag grows by one tap), or r = next
                               tap index where the lag would exceed 1,020 taps
 HOLD window, matches >= Tk    fail count 0
 HOLD window, matches < Tk     fail count + 1 and epoch marked invalid, state
-                              HUNT at N fails
+                              HUNT when the fail count reaches N, at the first
+                              failure for N = 0
 ============================  ===================================================
 
 A restart follows a core reset or a reset of the lane. W, the hunt threshold Th,
@@ -301,7 +306,8 @@ every increment whose read preceded it.
 
 After a core reset, both halves of every bank are cleared before counting
 starts, and ``CLEAR_BUSY`` is set meanwhile. Corrected words that arrive while
-the banks are being cleared are compared but not counted.
+the banks are being cleared are compared but counted neither in the banks nor
+toward the epoch.
 
 4.6 Epochs
 ----------
@@ -311,16 +317,18 @@ swap: counting moves to the other half, and the half just filled is retired for
 the fitting engine. The halves swap only once the previous retired half has
 been fitted and cleared. A fit of four lanes takes about 8,600 cycles, most of
 them in the 33 channel writes per lane, so a boundary reached earlier waits for
-the next word after the clear and that epoch is longer.
+the next word after the clear, which is the last word of that longer epoch.
 
 A lane's epoch is valid unless one of these events occurs for that lane between
 the start of the epoch and the end of its validation period: a failed window in
-HOLD, a return to HUNT, or a lane or core reset. The validation period ends with
+HOLD, a return to HUNT, or a reset of the lane. The validation period ends with
 the second window that ends after the epoch boundary, so that a window spanning
 the boundary and the first full window after it both count toward the retired
 epoch. A window whose last word is the epoch's last word ends inside the epoch,
-and a restart before an epoch's first word belongs to that epoch. The fitting
-engine starts once every lane's validation period has ended.
+and a lane reset that ends after an epoch has begun but before its first word
+belongs to that epoch. A reset of the lane ends that lane's validation period at
+once, since its retired epoch is then invalid. The fitting engine starts once
+every lane's validation period has ended.
 
 4.7 Fitting engine
 ------------------
@@ -379,10 +387,11 @@ The AHB-Lite slave on ``hclk`` accepts 32-bit word transfers. Core registers and
 counters are reached through a four-phase handshake into ``cclk``, and lane
 registers further through the configuration channel, with wait states until the
 access completes. An access is answered with a two-cycle ERROR and has no effect
-when a domain on its route is in reset at its address phase. An access whose
-route enters reset before it completes also ends in ERROR, and a lane write
-ended so may have taken effect. The route of a core register or counter is
-``cclk``, and that of a lane register is ``cclk`` and ``lclkN``.
+when HOST_STATUS, as it stands in the access's address phase, shows a domain on
+its route in reset. An access whose route enters reset before it completes also
+ends in ERROR, and a lane write ended so may have taken effect. The route of a
+core register or counter is ``cclk``, and that of a lane register is ``cclk``
+and ``lclkN``.
 
 5 Clocks
 ========
@@ -455,7 +464,9 @@ lane N       lane N and its interface restart, its maps and targets return to
              epoch count restarts, and lanes keep producing LLRs with the maps
              they hold
 ``hclk``     the AHB slave and the host side of the bridge restart, and core
-             and lane registers keep their values
+             and lane registers keep their values. An access in flight when
+             ``hrst_n`` falls may still be completed in the core without a
+             response, so a write may have taken effect.
 ===========  =================================================================
 
 7.3 Reset timing
@@ -472,12 +483,18 @@ A reset ends in its own domain three rising edges of the domain's clock after
 the pin is first sampled high, when the retiming register releases. Until then
 the domain's logic is in reset. The AHB slave's reset ends so on ``hclk``, and a
 master on the same reset issues its first transfer no earlier. A host access to
-a domain that has just left reset may still be answered with ERROR for the
-three ``hclk`` cycles that HOST_STATUS takes to show the release.
+a domain that has just left reset is answered with ERROR until HOST_STATUS
+shows the release (section 4.9).
 
 When ``lrstN_n`` is first sampled high at rising edge E of ``lclkN``, the sample on
 ``smpN_data`` at edge E + 6 is the first that the lane accepts, as symbols 0 to 2
 of cycle c = 0. Its LLRs are on ``llrN_data`` after edge E + 6 + L\ :sub:`lane` + 2.
+When ``crst_n`` is first sampled high at edge E of ``cclk``, the corrected word on
+``fec_dec`` at edge E + 2 is the first that the core takes.
+
+When the lane's ``rst_n`` is first sampled high at edge F of ``lclk``,
+configuration requests are taken from edge F + 2, and the sample at edge F + 4
+is that of cycle c = 0.
 
 8 Memories
 ==========
@@ -919,7 +936,7 @@ the tap FIFO's write side, the lane side of the configuration channel and the
 lane's reset synchronizer. ``cclk`` enters on the east edge beside the core, and
 its tree spans the compact core with the SRAMs instead of the die (Design
 review, section 1, finding R2). ``hclk`` enters on the east edge as well. The
-caps below hold from the top's clock pin.
+caps below hold from the top's clock pin, at SS under the 5% late derate.
 
 =========  ==================================  ===================================
 clock      insertion delay                     skew, scheduled offsets excluded
@@ -1007,8 +1024,8 @@ configuration and tap registers stand north of the lane. Before the tree is
 built, the sinks north of each lane are put behind a chain of three buffers
 that runs up the channel beside the lane, so that no leaf net of the tree has
 to go round the lane (run ``top-cts-4``). Every clock gate at the top is
-sized up to ICGx4 after cloning, and ``cclk``'s tree starts at a BUFx16f
-beside its pin.
+sized up to ICGx4 after cloning, and ``cclk``'s tree starts at an SLVT
+BUFx16f beside its pin.
 
 After the top's tree is built, every tree buffer whose output edge is slower
 than 40 ps at SS is sized up, and each leaf net whose registers arrive more
