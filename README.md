@@ -15,32 +15,24 @@ partition `sova_lane` is hardened once and placed four times under the top
 
 ![The routed top of make-signoff-7 by unit: four lanes along the south edge, the cclk core with its twelve SRAM macros in the north-east](runs/img/top_ms7.png)
 
-**Release 1.1 rests on make-signoff-5. Both levels give SIGNOFF PASS, also
-under the release bars, and every own check passes, so the block is signed
-off at the specification's targets.** Both levels are routed to GDS at full
-size, with scan chains stitched by domain and the skew schedule applied. In
-make-signoff-5 (commit 6d9eed0) the lane gives SIGNOFF PASS with 27 checks
-and the top with 29, among them setup and hold at every corner in both
-modes, data and clock slew, IR drop, DRC, LVS, the gate-level benches,
-equivalence and `levels`. The project's own checks pass at both levels,
-the `cclk` tree among them (insertion 340.1 ps, skew 60.8 ps), and the
-hand-off views read back. make-signoff-6 (commit dd1757d) ran `make
-signoff` from an empty build folder to the same verdicts and the same
-figures, in 6 h 32 min. Main has since routed the lane under other
-global-route layer adjustments and shortened the flow's top ECO and its own
-checks' order: make-signoff-7 (commit 8b3f22c) ran `make signoff` from an
-empty build folder to SIGNOFF PASS on both levels (lane 27 checks, top 29),
-every own check passing and the views read back, in 6 h 04 min against the
-goal of about 4.5 h. Its layout differs from the release's, and the target
-table below gives its figures; `make release` has not been run on it. Main
-(commit 68fb4d8) then routed the top under its own global-route layer
-adjustments on 12 threads: make-signoff-8 ran `make signoff` from an empty
-build folder in 4 h 36 min, with SIGNOFF PASS on both levels (lane 27
-checks, top 29) and the views read back, but the top's hold-buffer share
-came out at 8.00% against under 8%, so its own checks fail. Main now
-repairs the top's hold before routing to the ECO's margin, which gave 6.15%
-in a trial that has not been through the whole of sign-off (open items
-below). The RTL is frozen at commit c9c5a29.
+**The block is not signed off at the specification's targets on any
+committed layout.** Release 1.1 (make-signoff-5) gives SIGNOFF PASS on both
+levels, also under the release bars, and its own checks passed as they then
+read the clock trees, without the on-chip derate. Under the specification's
+5% late derate its `cclk` insertion of 340.1 ps comes to 357.1 ps (340.1
+times 1.05, since the derate scales every clock-path delay) against 350 ps,
+so it misses
+that target, and the same holds for make-signoff-7 (337.4 ps) and
+make-signoff-8 (336.0 ps). Main now measures insertion and skew at both levels
+under the SDC's derates (`scripts/check_clock_tree.tcl`), steers the `cclk`
+tree's clock ECO on the same figures, and starts `cclk`'s tree at an SLVT root
+buffer. Main also repairs two RTL faults found after the freeze (commit
+7d574cf, run record `runs/rtl-repair.rst`): a swap request in the three lane
+cycles after a copy lost its shadow write, and a lane reset across an epoch
+boundary left the retired epoch valid. Neither main's RTL nor its flow has
+been through `make signoff` yet (open items below). Both levels are routed to
+GDS at full size, with scan chains stitched by domain and the skew schedule
+applied.
 
 ## Release 1.1
 
@@ -98,7 +90,7 @@ clock pins, the top's power and IR drop) are estimates.
 | lclk insertion, lane | within 560 ps with the top | 379.3 ps in the routed lane | make-signoff-7, `check_clock_tree` |
 | lclkN insertion, top pin to registers | at most 560 ps | 490.0 to 524.0 ps | make-signoff-7, `check_clock_tree` at SS |
 | lclk skew, offsets excluded | at most 100 ps | lane 82.0 ps; top with lane 82.0 to 84.1 ps for the lclkN | make-signoff-7 |
-| cclk insertion / skew | 350 / 80 ps | 337.4 / 58.2 ps, after the clock ECO step | make-signoff-7, `check_clock_tree` at SS |
+| cclk insertion / skew | 350 / 80 ps, under the 5% late derate | 337.4 / 58.2 ps without the derate, after the clock ECO step; 354.3 / 61.1 ps with it (the same figures times 1.05), so the insertion misses | make-signoff-7, `check_clock_tree` at SS |
 | ACS offsets, -20 / +20 ps | within 20 ps | -27.3 / +26.2 ps | make-signoff-7 |
 | histogram read offset, -30 ps | within 20 ps | -26.2 ps | make-signoff-7 |
 | hold-buffer share | under 8% of cell area | lane 3.38%, top 7.87% | make-signoff-7, `check_cells` |
@@ -112,6 +104,10 @@ clock pins, the top's power and IR drop) are estimates.
 
 ## Open items
 
+- Main (RTL repaired at commit 7d574cf, clock trees judged and the `cclk`
+  ECO steered under the SDC's derates, SLVT `cclk` root) has not been
+  through `make signoff`. Until it has, no committed layout meets the `cclk`
+  insertion cap under the 5% late derate.
 - The top's hold-buffer share: 8.00% (411.2 of 5,139.7 um2) in
   make-signoff-8 (commit 68fb4d8), against under 8%, so that run's own
   checks fail while sign-off passes on both levels. The repairs before
@@ -233,5 +229,8 @@ come first (`runs/make-signoff.rst`, make-signoff-5).
 
 ## RTL freeze
 
-The RTL is frozen at commit c9c5a29. After it, an RTL change needs a reason
+The RTL was frozen at commit c9c5a29. After it, an RTL change needs a reason
 from a report, a review finding or a failing test, recorded with the change.
+Commit 7d574cf changed `sova_lane_config` and `sova_lock` for two harness
+tests that fail on the frozen RTL (`runs/rtl-repair.rst`). No ECO script or
+patch belongs to that change: both levels are built again from the RTL.
