@@ -71,6 +71,8 @@ make-signoff-7      top     sign-off      +9.9       0         +9.6       0     
 make-signoff-8      lane    sign-off      +40.0      0         +0.9       0          0       13,151.7
 make-signoff-8      top     sign-off      +9.2       0         +7.9       0          0       5,139.7 + macros
 hold-eco-1          top     ECO, timing   +32.1      0         +6.3       0          n/m     5,038.2 + macros
+make-signoff-9      lane    sign-off      +22.9      0         +0.6       0          0       13,145.7
+make-signoff-9      top     sign-off      +42.3      0         +7.0       0          0       5,085.1 + macros
 ==================  ======  ============  =========  ========  =========  =========  ======  ======================
 
 (1) Before the ECO's repairs, on its own extraction (top-eco-1 of

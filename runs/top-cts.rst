@@ -640,3 +640,55 @@ skew, offsets excluded     87.1 ps             60.8 ps
 hist_read offset           -24.3 ps            -21.8 ps
 earliest sink              274.5 ps            279.3 ps
 =========================  ==================  ==================
+
+top-cts-14: cclk under the 5% late derate (fifth attempt)
+=========================================================
+
+The specification's targets hold at SS with 5% OCV, and the top's SDC sets
+the late derate of 1.05, but the clock check and the clock ECO took it off
+before reading the arrivals. Every clock-path delay is scaled by the derate,
+so the figures above come to 5% more: make-signoff-5's 340.1 ps to 357.1 ps,
+make-signoff-7's 337.4 ps to 354.3 ps and make-signoff-8's 336.0 ps to
+352.8 ps, each over the 350 ps cap.
+
+Fix, in make-signoff-9 (commit 7d574cf): the clock check
+(``scripts/check_clock_tree.tcl``) keeps the SDC's derates at both levels,
+the clock ECO sets its cuts (late 340 ps, early 280 ps, shared 300 ps) on the
+same derated arrivals, and ``cclk``'s root buffer beside its pin is a
+BUFx16f in SLVT instead of LVT, since its delay is in every sink and the
+ECO's rules never reach it (its cone holds the earliest sinks). The ECO's
+report on the routed top's extraction:
+
+.. code-block:: text
+
+   cuts: late 340.0 ps, early 280.0 ps, shared 300.0 ps
+   before: insertion 359.2 ps, skew 75.9 ps, earliest 283.3 ps (3836 sinks)
+   round 1: 60 swaps, insertion 340.5 ps, skew 57.2 ps, earliest 283.3 ps
+   round 2: 0 swaps, insertion 340.5 ps, skew 57.2 ps, earliest 283.3 ps
+
+All 60 swaps are LVT to SLVT. The project's clock check on sign-off's SS
+extraction of the final top, derates in place:
+
+.. code-block:: text
+
+   PASS  cclk insertion 339.3 ps, limit 350 ps (3836 sinks)
+   PASS  cclk skew 56.5 ps with offsets excluded, limit 80 ps
+   PASS  cclk group hist_read offset -29.5 ps, planned -30.0 ps, within 20 ps (72 sinks)
+   PASS  lclk0 insertion 522.1 ps, limit 560 ps (281 sinks, u_lane0/lclk at 124.4 ps)
+   PASS  lclk1 insertion 488.2 ps, limit 560 ps (281 sinks, u_lane1/lclk at 90.5 ps)
+
+=============================  ==================  ==================
+figure (SS, routed, derated)   make-signoff-8      make-signoff-9
+=============================  ==================  ==================
+cclk insertion                 352.8 ps (times     339.3 ps
+                               1.05 of 336.0)
+cclk skew, offsets excluded    60.1 ps (times      56.5 ps
+                               1.05 of 57.2)
+hist_read offset               n/m                 -29.5 ps
+lclkN insertion                n/m                 488.1 to 522.1 ps
+=============================  ==================  ==================
+
+How much of the 13.5 ps the SLVT root gave and how much the ECO's derated
+cuts is not separated: the two changed in one run, on a lane with repaired
+RTL, and no figure of the tree before the ECO exists for make-signoff-8
+under the derate.

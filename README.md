@@ -13,25 +13,23 @@ bin in twelve SRAM macros, and fitted into new maps each epoch. The lane
 partition `sova_lane` is hardened once and placed four times under the top
 `sova_top`.
 
-![The routed top of make-signoff-7 by unit: four lanes along the south edge, the cclk core with its twelve SRAM macros in the north-east](runs/img/top_ms7.png)
+![The routed top of make-signoff-9 by unit: four lanes along the south edge, the cclk core with its twelve SRAM macros in the north-east](runs/img/top_ms9.png)
 
-**The block is not signed off at the specification's targets on any
-committed layout.** Release 1.1 (make-signoff-5) gives SIGNOFF PASS on both
-levels, also under the release bars, and its own checks passed as they then
-read the clock trees, without the on-chip derate. Under the specification's
-5% late derate its `cclk` insertion of 340.1 ps comes to 357.1 ps (340.1
-times 1.05, since the derate scales every clock-path delay) against 350 ps,
-so it misses
-that target, and the same holds for make-signoff-7 (337.4 ps) and
-make-signoff-8 (336.0 ps). Main now measures insertion and skew at both levels
-under the SDC's derates (`scripts/check_clock_tree.tcl`), steers the `cclk`
-tree's clock ECO on the same figures, and starts `cclk`'s tree at an SLVT root
-buffer. Main also repairs two RTL faults found after the freeze (commit
-7d574cf, run record `runs/rtl-repair.rst`): a swap request in the three lane
-cycles after a copy lost its shadow write, and a lane reset across an epoch
-boundary left the retired epoch valid. Neither main's RTL nor its flow has
-been through `make signoff` yet (open items below). Both levels are routed to
-GDS at full size, with scan chains stitched by domain and the skew schedule
+**The block is not signed off: make-signoff-9 (commit 7d574cf) gives
+SIGNOFF PASS on both levels and meets every target that its own checks
+measure but one, flat timing in shift mode at FF, where the `fec_dec` input
+misses hold by 1.5 ps (`signoff/pending`).** make-signoff-9 ran `make
+signoff` from an empty build folder in 5 h 23 min, on the RTL repaired after
+the freeze (commit 7d574cf, `runs/rtl-repair.rst`: a swap request in the
+three lane cycles after a copy lost its shadow write, and a lane reset across
+an epoch boundary left the retired epoch valid). Its clock trees are judged
+under the SDC's 5% late derate, as the specification's targets are stated,
+and `cclk` meets its caps so (insertion 339.3 ps, skew 56.5 ps). Release 1.1
+(make-signoff-5) gives SIGNOFF PASS on both levels, also under the release
+bars, but its `cclk` insertion of 340.1 ps, read without the derate, comes
+to 357.1 ps with it (340.1 times 1.05) against 350 ps, so it misses that
+target, as do make-signoff-7 and make-signoff-8. Both levels are routed to GDS
+at full size, with scan chains stitched by domain and the skew schedule
 applied.
 
 ## Release 1.1
@@ -62,10 +60,9 @@ top-cts-13).
 ## Targets and measured results
 
 The table gives the specification's targets against what has been measured,
-with the run that measured it (records in `runs/`): make-signoff-7, the
-latest `make signoff` from an empty build folder. Release 1.1's figures
-(make-signoff-5, equal to make-signoff-6's) stand beside them in
-make-signoff-7's record in `runs/make-signoff.rst`. Routed figures come from
+with the run that measured it (records in `runs/`): make-signoff-9, the
+latest `make signoff` from an empty build folder, and make-signoff-7 for the
+rows that make-signoff-9's record does not give. Routed figures come from
 `signoff` runs and the project's own checks on their parasitics. The SRAM
 macros have a typical view only, so the top's figures that rest on them
 (timing to and from the SRAM pins, the `cclk` figures that count the SRAM
@@ -73,54 +70,51 @@ clock pins, the top's power and IR drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| LLRs per lane cycle | at least 6 | 6 | make-signoff-7 bench |
-| LLR latency | at most 190 cycles | 150 cycles (D = 8) | make-signoff-7 bench |
-| lane cells (planned about 82,000 at D = 8) | at most 164,000 in synthesis | 81,657 synthesized, 75,800 logic cells | make-signoff-7 |
-| top cells (planned about 30,000) | at most 60,000 in synthesis | 29,136 synthesized, 38,695 placed | make-signoff-7 |
+| LLRs per lane cycle | at least 6 | 6 | make-signoff-9 bench |
+| LLR latency | at most 190 cycles | 150 cycles (D = 8) | make-signoff-9 bench |
+| lane cells (planned about 82,000 at D = 8) | at most 164,000 in synthesis | 81,577 synthesized | make-signoff-9 |
+| top cells (planned about 30,000) | at most 60,000 in synthesis | 29,077 synthesized | make-signoff-9 |
 | lane utilization | 54% | 58.43% routed, fill left out | make-signoff-7 |
 | top utilization | 52% | 52.65% routed | make-signoff-7, `check_floorplan` |
 | outline | about 2.5:1 | top 698.544 x 284.58 um (198,792 um2, 2.45); lane 165.456 x 138.78 um | make-signoff-7 |
-| lane setup / hold, all modes and corners | 0 ps or better | +40.0 / +0.9 ps | make-signoff-7 |
-| top setup / hold, all modes and corners | 0 ps or better | +9.9 / +9.6 ps | make-signoff-7 |
-| flat timing, both levels, per clock and mode | 0 ps or better | every clock passes in both modes at SS and FF (worst setup cclk +9.9 ps, worst hold +0.9 ps inside the lanes at FF) | make-signoff-7, `scripts/flat_timing.tcl` |
-| gate-level benches, routed netlists | pass | lane 22 of 22, top 22 of 22, from random and all-ones starts | make-signoff-7 |
+| lane setup / hold, all modes and corners | 0 ps or better | +22.9 / +0.6 ps | make-signoff-9 |
+| top setup / hold, all modes and corners | 0 ps or better | +42.3 / +7.0 ps | make-signoff-9 |
+| flat timing, both levels, per clock and mode | 0 ps or better | misses: shift mode at FF, `cclk` hold -1.5 ps on `fec_dec[7]` to `fec_dec_q[7]`; the other three sessions pass (worst setup `cclk` +42.3 ps, func hold at FF +7.0 ps) | make-signoff-9, `scripts/flat_timing.tcl` |
+| gate-level benches, routed netlists | pass | lane 22 of 22, top 22 of 22, from random and all-ones starts | make-signoff-9 |
 | lane DRC, LVS, routing, IR drop | clean, 1% drop | pass, VDD 0.29%, VSS 0.39% | make-signoff-7 |
-| top DRC, LVS, routing | clean | pass | make-signoff-7 |
+| top DRC, LVS, routing | clean | pass | make-signoff-9 |
 | top IR drop | 2% | VDD 1.28%, VSS 1.28%, lanes' power counted | make-signoff-7 |
-| lclk insertion, lane | within 560 ps with the top | 379.3 ps in the routed lane | make-signoff-7, `check_clock_tree` |
-| lclkN insertion, top pin to registers | at most 560 ps | 490.0 to 524.0 ps | make-signoff-7, `check_clock_tree` at SS |
-| lclk skew, offsets excluded | at most 100 ps | lane 82.0 ps; top with lane 82.0 to 84.1 ps for the lclkN | make-signoff-7 |
-| cclk insertion / skew | 350 / 80 ps, under the 5% late derate | 337.4 / 58.2 ps without the derate, after the clock ECO step; 354.3 / 61.1 ps with it (the same figures times 1.05), so the insertion misses | make-signoff-7, `check_clock_tree` at SS |
-| ACS offsets, -20 / +20 ps | within 20 ps | -27.3 / +26.2 ps | make-signoff-7 |
-| histogram read offset, -30 ps | within 20 ps | -26.2 ps | make-signoff-7 |
-| hold-buffer share | under 8% of cell area | lane 3.38%, top 7.87% | make-signoff-7, `check_cells` |
-| SLVT share | at most 32% | lane 16.29%, top 16.44% | make-signoff-7 |
+| lclk insertion, lane | within 560 ps with the top | 397.7 ps in the routed lane, under the 5% late derate | make-signoff-9, `check_clock_tree` |
+| lclkN insertion, top pin to registers | at most 560 ps | 488.1 to 522.1 ps, under the 5% late derate | make-signoff-9, `check_clock_tree` at SS |
+| lclk skew, offsets excluded | at most 100 ps | lane 75.3 ps; top with lane 75.3 ps for each lclkN, derated | make-signoff-9 |
+| cclk insertion / skew | 350 / 80 ps, under the 5% late derate | 339.3 / 56.5 ps under the derate, after the clock ECO step (release 1.1: 340.1 ps without the derate, 357.1 ps with it) | make-signoff-9, `check_clock_tree` at SS |
+| ACS offsets, -20 / +20 ps | within 20 ps | -29.5 / +26.8 ps | make-signoff-9 |
+| histogram read offset, -30 ps | within 20 ps | -29.5 ps | make-signoff-9 |
+| hold-buffer share | under 8% of cell area | lane 3.38%, top 7.18% | make-signoff-9, `check_cells` |
+| SLVT share | at most 32% | lane 15.21%, top 16.43% | make-signoff-9 |
 | mutants | 26 of 30 and 14 of 20 | lane 28/30 and 19/20, top 28/30 and 19/20 | make-signoff-7 |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 98.9% / 97.9% | make-signoff-7 |
-| four-state reset simulation | no control output unknown | pass on RTL and on the routed top with the routed lanes | make-signoff-7 (`tests/reset`) |
-| scan flush | every chain, routed netlists | lane pass (4 chains, 8,150 edges); top pass with the routed lanes (21 chains, 8,284 edges); `scan_en` protocol pass at both levels | make-signoff-7 (`tests/scan`) |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (make-signoff-7); 28 under the release bars on release 1.1 | make-signoff-7; `make release` on make-signoff-5 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (make-signoff-7); 30 under the release bars on release 1.1 | make-signoff-7; `make release` on make-signoff-5 |
+| four-state reset simulation | no control output unknown | pass on RTL and on the routed top with the routed lanes | make-signoff-9 (`tests/reset`) |
+| scan flush | every chain, routed netlists | lane pass (4 chains, 8,150 edges); top pass with the routed lanes (21 chains, 8,284 edges) | make-signoff-9 (`tests/scan`) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, `lock` run apart and passing (make-signoff-9); 28 under the release bars on release 1.1 | make-signoff-9; `make release` on make-signoff-5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (make-signoff-9); 30 under the release bars on release 1.1 | make-signoff-9; `make release` on make-signoff-5 |
 
 ## Open items
 
-- Main (RTL repaired at commit 7d574cf, clock trees judged and the `cclk`
-  ECO steered under the SDC's derates, SLVT `cclk` root) has not been
-  through `make signoff`. Until it has, no committed layout meets the `cclk`
-  insertion cap under the 5% late derate.
-- The top's hold-buffer share: 8.00% (411.2 of 5,139.7 um2) in
-  make-signoff-8 (commit 68fb4d8), against under 8%, so that run's own
-  checks fail while sign-off passes on both levels. The repairs before
-  routing held every path to 15 ps of hold margin on estimated parasitics,
-  a margin set before the ECO repaired hold on the extracted top. Main now
-  repairs to the ECO's 8 ps before routing (`flow/top/config.mk`). Trial
-  hold-eco-1 (`runs/hold-buffers.rst`) built the top so on make-signoff-8's
-  lane: share 6.15%, sign-off's timing groups pass (setup +32.1 ps at SS,
-  hold +6.3 ps at FF), and the clock check, flat timing, the reset
-  simulation and the scan flush pass; the rest of sign-off and a whole
-  `make signoff` have not run on it. Commit 8b3f22c (make-signoff-7) is the last flow
-  whose `make signoff` passed every check.
-- Time: make-signoff-8 took 4 h 36 min from an empty build folder, against
+- Flat timing in shift mode at FF: `cclk` hold -1.5 ps from the `fec_dec[7]`
+  input to `fec_dec_q[7]` in make-signoff-9, the only own check that fails
+  there. Sign-off's own timing passes hold at FF in both modes (+7.0 ps).
+  Flat timing counts the port's input delay from the one register nearest
+  `cclk`'s mean arrival, sign-off from the mean, and the clock ECO repairs
+  hold in func mode on sign-off's reference after its derated swaps moved the
+  mean (`runs/make-signoff.rst`). Not yet tried: the ECO's hold repair in
+  shift mode and on the flat reference.
+- The top's hold-buffer share, over 8% in make-signoff-8, is 7.18% in
+  make-signoff-9 with the hold margin before routing at the ECO's 8 ps
+  (`runs/hold-buffers.rst`).
+- Time: make-signoff-9 took 5 h 23 min on a new machine, its lane's
+  repaired RTL routed in 1 h 32 min and CI beside its first 29 minutes;
+  make-signoff-8 took 4 h 36 min from an empty build folder, against
   the goal of about 4.5 h, after make-signoff-6 (6 h 32 min) and
   make-signoff-7 (6 h 04 min). What changed (`runs/make-signoff.rst`): the
   lane routed under layer adjustments that take a fifth of its M2 and M3
