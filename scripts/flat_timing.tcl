@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] check_common.tcl]
+source [file join [file dirname [info script]] liberty_ungated.tcl]
 
 proc need {file} {
     if {![file isfile $file]} {
@@ -103,15 +104,22 @@ if {[catch {
     suppress_msg 1212 1010
     set lib_dir [setting FLOW_HOME]/platforms/asap7/lib/NLDM
     set process [dict get {slow SS fast FF} $corner]
+    set kit {}
     foreach {family stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
         foreach vt {L R SL} {
             set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}VT_${process}_nldm_${stamp}.lib*]
             if {[llength $found] != 1} {
                 error "no single $family ${vt}VT $process library in $lib_dir"
             }
-            read_liberty [lindex $found 0]
+            lappend kit [lindex $found 0]
         }
     }
+    # Clock gates as sign-off times them (scripts/liberty_ungated.tcl)
+    set scratch [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+    foreach lib [ungated_libraries $kit $scratch] {
+        read_liberty $lib
+    }
+    ungated_done
     read_liberty [need $lib_dir/fakeram_256x64.lib]
     read_liberty [need $lib_dir/fakeregfile_128x64.lib]
 

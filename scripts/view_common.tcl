@@ -2,8 +2,12 @@
 # view_common.tcl : Liberty files and parasitics of the views
 # ============================================================================
 
+source [file join [file dirname [info script]] liberty_ungated.tcl]
+
 # The flow's kit files at SS, TT or FF for every Vt it uses, the SRAMs' one
-# typical view and, for the top, the lane's own view of that corner.
+# typical view and, for the top, the lane's own view of that corner. The SEQ
+# libraries are copies whose clock gates pass the clock as sign-off times
+# them (liberty_ungated.tcl): read the files, then call ungated_done.
 proc view_libraries {level corner lane_views} {
     if {$corner ni {SS TT FF}} {
         error "unknown corner $corner"
@@ -28,7 +32,8 @@ proc view_libraries {level corner lane_views} {
             error "$file is missing or empty"
         }
     }
-    return $files
+    set scratch [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+    return [ungated_libraries $files $scratch]
 }
 
 # Flow corner names against sign-off's

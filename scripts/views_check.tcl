@@ -54,6 +54,7 @@ if {[catch {
             read_liberty $lib
         }
     }]
+    ungated_done
     set errors [lsearch -all -inline -regexp [split $text \n] {^Error}]
     verdict [expr {[llength $errors] == 0}] liberty \
         "[llength $libraries] files[expr {[llength $errors] ? ", [first_line $errors]" : ""}]"

@@ -45,6 +45,7 @@ proc load_level {level lane_views db corners} {
                 read_liberty $lib
             }
         }
+        ungated_done
     }
     read_db $db
     plain_names
