@@ -73,6 +73,8 @@ make-signoff-8      top     sign-off      +9.2       0         +7.9       0     
 hold-eco-1          top     ECO, timing   +32.1      0         +6.3       0          n/m     5,038.2 + macros
 make-signoff-9      lane    sign-off      +22.9      0         +0.6       0          0       13,145.7
 make-signoff-9      top     sign-off      +42.3      0         +7.0       0          0       5,085.1 + macros
+make-signoff-10     lane    sign-off      +22.9      0         +0.6       0          0       13,145.7
+make-signoff-10     top     sign-off      +42.3      0         +7.0       0          0       5,085.1 + macros
 ==================  ======  ============  =========  ========  =========  =========  ======  ======================
 
 (1) Before the ECO's repairs, on its own extraction (top-eco-1 of
@@ -120,8 +122,9 @@ The records of the runs that decided something follow.
   placement of its read multiplexer (top-place-4 is that trial placement).
 * slew: the lane's scan enable by slice and unit, and the top's nets
   across lanes.
-* flat-timing: port budgets in flat timing, and the lane's views
-  against flat timing per pin class.
+* flat-timing: port budgets in flat timing, the lane's views
+  against flat timing per pin class, and the registers behind clock gates
+  in shift mode.
 * hold-buffers: where the top's hold buffers sit, by path class.
 * top-eco also holds the cause of top-eco-1's growth and top-eco-2.
 * lane-route also holds the lane's routing time in make-signoff-2.

@@ -132,3 +132,63 @@ the lane's own run, and no path across the lane's boundary is among the
 worst.
 The LLR capture that missed by 7.1 ps in make-signoff-2 no longer appears
 among them.
+
+Shift mode: registers behind clock gates
+========================================
+
+make-signoff-9 failed one flat-timing session, shift mode at FF, on the
+``fec_dec`` input (run record make-signoff):
+
+.. code-block:: text
+
+   FAIL  shift  fast   cclk                   hold         -1.5  fec_dec[7] -> fec_dec_q[7]$_DFF_P_/D
+
+Sign-off passed the same path by 7.6 ps (``timing/shift/FF/hold.rpt``),
+with its input delay counted from ``u_lane_if0/u_tap_fifo/u_wr_gray_sync/meta[0]``,
+whose clock arrives at 172.0 ps there; flat timing took a register arriving
+at 162.9 ps. Two diagnosis sessions on make-signoff-9's layouts, outside the
+flow, listed the ``cclk`` registers that each counts in the mean arrival at
+FF in shift: sign-off's kind of session (OpenROAD, sign-off's libraries and
+extraction) counts 3,824 and puts the mean at 184.8 ps; flat timing found a
+clock edge at 1,226 registers and 4 SRAM clock pins, mean 175.9 ps.
+
+The cause lies in the kit's clock gates. Their CLK to GCLK arcs carry the
+condition ``(ENA) + (!ENA * SE)``; with ``scan_en`` held at 1 in shift, the
+gates' SE is constant and OpenSTA passes no rising edge through them, so
+every register behind a gate has no clock. Sign-off times those registers
+(the SEQ libraries in its run folder lack the condition), while flat timing
+read the kit's files. So flat timing in shift mode timed only the ungated
+third of the registers, and its mean arrival, and with it every port
+budget's reference register, came from those alone. The figure in
+make-signoff-9's record that blamed the clock ECO's swaps was wrong.
+
+Fix (commit c0d35f6): ``scripts/liberty_ungated.tcl`` reads each SEQ library
+from a run-time copy without that condition and fails on a library whose
+clock gates lack it; ``scripts/flat_timing.tcl`` and the views' sessions
+(``scripts/view_common.tcl``) use it. The same layouts timed flat again, four
+sessions outside the flow:
+
+.. code-block:: text
+
+   note: 120 clock-gate arcs of 30 gates read without their enable condition
+   PASS  shift  fast   cclk                   hold          7.0  u_core/g_bank[4].u_bank/lookup_entry[0]$_SDFF_PN0_/QN -> u_core/g_bank[4].u_bank/u_ram/u_ram/raddr_in[0]
+   PASS  shift  fast   lclk0                  hold          0.6  u_lane0/g_slice[3].u_slice/final_delta_msb_b[3]$_DFF_P_/QN -> u_lane0/g_slice[3].u_slice/out_data[10]$_DFF_P_/D
+   PASS  shift  slow   cclk                   hold         17.0  u_core/g_bank[5].u_bank/forward_data[24]$_DFF_P_/QN -> u_core/g_bank[5].u_bank/forward_data[23]$_DFF_P_/SI
+   PASS  shift  slow   lclk0                  setup      6973.2  scan_lane_in[0] -> u_lane_if0/u_cfg_channel/cfg_addr[0]$_DFFE_PP_/SI
+   flat_timing: pass
+
+The func sessions gave make-signoff-9's figures unchanged. In shift, the
+worst hold of each clock now equals func's, since the gated registers are
+timed. With the unchanged scripts, the views' read-back of the top's shift
+SDC at FF read worst hold -0.8 ps (make-signoff-9); that SDC is now written
+with ``cclk``'s budgets on the register that the func SDC names
+(``u_core/read_result[63]``), as sign-off's session places them.
+
+The check is seen to fail on a bad input: ``tests/cases/layout/ungated_kit.sh``
+writes a kit folder whose FF SEQ libraries lack the condition, and
+``flat_timing.tcl`` with ``FLOW_HOME`` there fails before it times anything:
+
+.. code-block:: text
+
+   FAIL  flat timing could not run: ICGx1_ASAP7_75t_L in asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib has no arc conditioned on (ENA) + (!ENA * SE)
+   flat_timing: 1 failures
