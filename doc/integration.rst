@@ -78,9 +78,21 @@ scheduled offsets of the specification's section 12.5, and their scan chains
 are stitched by clock domain. The lane gives SIGNOFF PASS with 27 checks
 passed and the top SIGNOFF PASS with 29. The own checks of both levels pass.
 At the top these are the floorplan, clock-tree, cell, flat timing, reset and
-scan flush checks, and the clock-tree check meets the ``cclk`` limits that
-make-signoff-4 missed (section 9). The views of both levels are built and
-read back, and the run's final verdict passes.
+scan flush checks, and the clock-tree check of that run, which read the
+tree without the SDC's derates, met the ``cclk`` limits that make-signoff-4
+missed. Under the 5% late derate, as the specification states the limits,
+make-signoff-5's ``cclk`` insertion is 357.1 ps against 350 ps (section 9).
+The views of both levels are built and read back, and the run's final
+verdict passes.
+
+The build that is signed off now is make-signoff-10 (commit c0d35f6): the
+RTL with two faults of make-signoff-5's RTL repaired (section 9), both
+levels SIGNOFF PASS (lane 27 checks, top 29), every own check passing, and
+``cclk`` at 339.3 ps insertion and 56.5 ps skew under the derate. Its
+outline and hierarchy are make-signoff-5's; its layout was built anew in
+make-signoff-9 and kept by make-signoff-10. The figures of this
+guide are make-signoff-5's and have not been measured again on
+make-signoff-10, except where a section names make-signoff-10.
 
 The table below gives the results of both levels, with slack taken over both
 modes and every corner. Every figure in it comes from make-signoff-5. The
@@ -486,11 +498,20 @@ The limits below follow from the specification and the RTL.
 9 Open items
 ============
 
-Both levels are signed off, and every own check passes in make-signoff-5, so
-no check of the layout is open. The ``cclk`` tree, the last open check,
-closed in that run. The table below gives its two figures in the last three
-runs, at SS on sign-off's extraction. They count the SRAM clock pins and are
-estimates.
+Both levels are signed off, and every own check passes, in make-signoff-10
+(commit c0d35f6), whose ``cclk`` tree meets its limits under the SDC's 5%
+late derate: insertion 339.3 ps and skew 56.5 ps at SS on sign-off's
+extraction. make-signoff-5, whose figures this guide gives, was judged
+without the derate; the table below gives its ``cclk`` figures and those of
+the two runs before it as measured then, at SS on sign-off's extraction.
+With the late derate of 1.05, make-signoff-5's insertion comes to 357.1 ps,
+over the limit. The figures count the SRAM clock pins and are estimates.
+
+make-signoff-5's RTL also holds two faults that commit 7d574cf repaired: a
+swap request in the three lane cycles after a copy at ``sova_lane``'s own
+port lost its shadow write (at ``sova_top`` the configuration channel keeps
+requests further apart), and a lane reset across an epoch boundary left the
+retired epoch valid, so that the fit engine could use it.
 
 ===============================  ==============  ==============  ==============  ==============
 item                             limit           make-signoff-5  make-signoff-4  make-signoff-3

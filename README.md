@@ -104,6 +104,11 @@ clock pins, the top's power and IR drop) are estimates.
 
 ## Open items
 
+- The integration guide (`doc/integration.rst`) gives release 1.1's
+  figures (make-signoff-5): views, clock latencies, pins, power, IR drop and
+  wire by layer have not been measured again on make-signoff-10, and no
+  release has been cut from make-signoff-10's build. The guide says so, and
+  names make-signoff-10's `cclk` figures and the two RTL repairs.
 - The top's hold-buffer share, over 8% in make-signoff-8, is 7.18% in
   make-signoff-9 with the hold margin before routing at the ECO's 8 ps
   (`runs/hold-buffers.rst`).
