@@ -99,15 +99,16 @@ clock pins, the top's power and IR drop) are estimates.
 | coverage | 90% of lines and branches | lane 100% / 100%, top 98.9% / 97.9% | make-signoff-7 |
 | four-state reset simulation | no control output unknown | pass on RTL and on the routed top with the routed lanes | make-signoff-10 (`tests/reset`) |
 | scan flush | every chain, routed netlists | lane pass (4 chains, 8,150 edges); top pass with the routed lanes (21 chains, 8,284 edges) | make-signoff-10 (`tests/scan`) |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (make-signoff-10); 28 under the release bars on release 1.1 | make-signoff-10; `make release` on make-signoff-5 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (make-signoff-10); 30 under the release bars on release 1.1 | make-signoff-10; `make release` on make-signoff-5 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (make-signoff-10); 28 under the release bars, on make-signoff-10's build and on release 1.1 | make-signoff-10 and `make release` on its build; `make release` on make-signoff-5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (make-signoff-10); 30 under the release bars, on make-signoff-10's build and on release 1.1 | make-signoff-10 and `make release` on its build; `make release` on make-signoff-5 |
 
 ## Open items
 
 - The integration guide (`doc/integration.rst`) gives release 1.1's
   figures (make-signoff-5): views, clock latencies, pins, power, IR drop and
   wire by layer have not been measured again on make-signoff-10, and no
-  release has been cut from make-signoff-10's build. The guide says so, and
+  release has been cut from make-signoff-10's build, although `make
+  release` passes on it (lane 28 checks, top 30, `runs/make-signoff.rst`). The guide says so, and
   names make-signoff-10's `cclk` figures and the two RTL repairs.
 - The top's hold-buffer share, over 8% in make-signoff-8, is 7.18% in
   make-signoff-9 with the hold margin before routing at the ECO's 8 ps
@@ -130,7 +131,7 @@ clock pins, the top's power and IR drop) are estimates.
 - The kernel's OOM killer ends the two Yosys processes of the top's mutant
   proofs (17 to 29 GB each) in every top sign-off run on this 47 GB machine,
   make-signoff-7, make-signoff-8 and make-signoff-10 included (21.2 and
-  27.3 GB; 17.7 and 26.1 GB; 17.1 and 29.2 GB, in the kernel's log). These are sign-off's own
+  27.3 GB; 17.7 and 26.1 GB; 16.3 and 27.9 GiB resident in the kernel's log). These are sign-off's own
   processes at `-j 6`, beside its other checks; fewer cores would stretch
   its drc, the longest step of `make signoff`.
   Sign-off then leaves those mutants survivors, and `mutants` passes with
